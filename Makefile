@@ -87,6 +87,26 @@ eco: flow-stamps
 	  ECO_SOURCE=$(CURDIR)/$(FLOW_RESULTS)/5_route.odb FLOW_VARIANT=$(ECO_VARIANT)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
 
+# hand-off views of the final database: SPEF and a timing model for each corner, each in a session
+# of its own, and the abstract, netlists, constraints and GDS
+VIEW_DIR := build/views
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_ODB ?= $(FLOW_RESULTS)/6_final.odb
+VIEW_GDS ?= $(FLOW_RESULTS)/6_final.gds
+
+.PHONY: views
+views:
+	mkdir -p $(VIEW_DIR)
+	for view in $(addprefix func/,$(VIEW_CORNERS)) shift/tt_025C_1v80; do \
+	  mode=$${view%/*}; corner=$${view#*/}; \
+	  VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_SDC=constraints/$$mode.sdc VIEW_DIR=$(VIEW_DIR) \
+	    VIEW_ODB=$(VIEW_ODB) PLATFORM_DIR=$(FLOW_BUILD)/platform/sky130hd \
+	    openroad -exit -no_splash -threads $(FLOW_CORES) flow/write_views.tcl > $(VIEW_DIR)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	done
+	cp $(VIEW_GDS) $(VIEW_DIR)/congaree_trg.gds
+	ls -l $(VIEW_DIR)
+
 # SRAM clock lead over the flip-flops capturing the read data, one corner a session
 SRAM_CLOCK_ODB ?= $(FLOW_RESULTS)/6_final.odb
 check-sram-clock:

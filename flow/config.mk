@@ -67,11 +67,20 @@ export SCAN_CHAINS = 8
 # detailed placement
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_padding.tcl
 
+# Five SRAM read-data pins ended 0.04 to 0.05 pF after global routing, against their 0.0276 pF
+# limit, so every capacitance repair from the resizer on over-fixes by a fifth.
+export CAP_MARGIN = 20
+
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
+
+# Timing repair after the tree and after global routing keeps the buffers that repair has
+# inserted. Repair after global routing fixed 28 capacitance misses and then took buffers out
+# again for setup, which is how those SRAM pins came back over their limit.
+export SKIP_BUFFER_REMOVAL = 1
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl

@@ -57,6 +57,104 @@ proc capture_arrival {iterm} {
   return $latest
 }
 
+# register clock pins below a net, through tree buffers only
+proc register_sinks {root} {
+  set sinks {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[tree_buffer $inst]} {
+        set output [[$inst getFirstOutput] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[$iterm isClocked] && ![string match *dlclkp* [[$inst getMaster] getName]]} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  set count 0
+  foreach iterm $iterms {
+    set arrival [rise_arrival [sta_pin $iterm]]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {!$count} {
+    return ""
+  }
+  return [expr {$sum / $count}]
+}
+
+# clock gates
+# The tree builder balances the gated branches against the free ones only coarsely, and left the
+# flip-flops of some gates up to 1 ns ahead of the free ones, whose read paths from the SRAMs then
+# lost that time. A gate whose flip-flops lead the median free flip-flop by more than 0.25 ns is
+# fed from a later net of the register tree within 300 um, the one that brings its branch closest
+# to that median.
+set free_arrivals {}
+foreach iterm [register_sinks [$block findNet clk]] {
+  set arrival [rise_arrival [sta_pin $iterm]]
+  if {$arrival ne ""} {
+    lappend free_arrivals $arrival
+  }
+}
+set free_arrivals [lsort -real $free_arrivals]
+set median [lindex $free_arrivals [expr {[llength $free_arrivals] / 2}]]
+set clock_nets [register_tree [$block findNet clk]]
+foreach gate [$block getInsts] {
+  if {![string match *dlclkp* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set input [$gate findITerm CLK]
+  set feed [$input getNet]
+  if {[lsearch -exact $clock_nets $feed] < 0} {
+    continue
+  }
+  set branch [mean_arrival [register_sinks [[$gate findITerm GCLK] getNet]]]
+  if {$branch eq "" || $median - $branch < 0.25} {
+    continue
+  }
+  set depth [expr {$branch - [rise_arrival [sta_pin $input]]}]
+  lassign [$gate getLocation] x y
+  set best ""
+  foreach net $clock_nets {
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > 300 * $micron} {
+      continue
+    }
+    set arrival [rise_arrival [sta_pin [$net getFirstOutput]]]
+    if {$arrival eq ""} {
+      continue
+    }
+    set miss [expr {abs($arrival + $depth - $median)}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $net]
+    }
+  }
+  if {$best eq "" || [lindex $best 1] eq $feed} {
+    continue
+  }
+  $input disconnect
+  $input connect [lindex $best 1]
+  estimate_parasitics -placement
+  utl::info FLW 937 [format "%s fed from %s: branch at %.3f ns, was %.3f ns, free median %.3f ns" \
+    [$gate getName] [[lindex $best 1] getName] \
+    [mean_arrival [register_sinks [[$gate findITerm GCLK] getNet]]] $branch $median]
+}
+
 # SRAM clock pins
 # Each pin, taken off the net in flow/pre_cts.tcl, gets a clock buffer of its own beside it. The
 # buffer is fed from the nearest register tree net that puts the pin within 0.1 ns of a 0.2 ns
