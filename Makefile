@@ -80,9 +80,11 @@ route: flow-stamps
 final: flow-stamps
 	$(ORFS) final
 
-# repair on the routed database as a variant of its own (flow/eco.tcl), then its reports and GDS
+# repair on the routed database as a variant of its own (flow/eco.tcl), then fill, reports and
+# GDS; this variant is the one signed off
 ECO_VARIANT := eco
-eco: flow-stamps
+ECO_RESULTS := $(FLOW_BUILD)/results/sky130hd/congaree_trg/$(ECO_VARIANT)
+eco: route
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco \
 	  ECO_SOURCE=$(CURDIR)/$(FLOW_RESULTS)/5_route.odb FLOW_VARIANT=$(ECO_VARIANT)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
@@ -91,8 +93,8 @@ eco: flow-stamps
 # of its own, and the abstract, netlists, constraints and GDS
 VIEW_DIR := build/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEW_ODB ?= $(FLOW_RESULTS)/6_final.odb
-VIEW_GDS ?= $(FLOW_RESULTS)/6_final.gds
+VIEW_ODB ?= $(ECO_RESULTS)/6_final.odb
+VIEW_GDS ?= $(ECO_RESULTS)/6_final.gds
 
 .PHONY: views
 views:
@@ -108,7 +110,7 @@ views:
 	ls -l $(VIEW_DIR)
 
 # SRAM clock lead over the flip-flops capturing the read data, one corner a session
-SRAM_CLOCK_ODB ?= $(FLOW_RESULTS)/6_final.odb
+SRAM_CLOCK_ODB ?= $(ECO_RESULTS)/6_final.odb
 check-sram-clock:
 	status=0; for corner in slow fast; do \
 	  SRAM_CLOCK_ODB=$(abspath $(SRAM_CLOCK_ODB)) SRAM_CLOCK_CORNER=$$corner \
@@ -146,6 +148,45 @@ check-floorplan-fails:
 # worst paths of the placed design: setup at ss, hold at ff
 place-timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl TIMING_STAGE=3_place
+
+SIGNOFF_OUT := build/signoff/congaree_trg
+
+# per-layer resistance and capacitance fitted to this block's extraction, and the global-route
+# estimate of the 200 worst setup paths against their extracted delay, within 5%
+RC_FIT_OUT := build/rc_fit
+
+.PHONY: rc-fit rc-fit-fails stage-margins stage-margins-fails
+rc-fit:
+	python3 flow/rc_fit.py --routed $(FLOW_RESULTS)/5_route.odb --global-routed $(FLOW_RESULTS)/5_1_grt.odb \
+	  --out $(RC_FIT_OUT)
+
+# the comparison must fail with met2's capacitance halved in the fitted table
+rc-fit-fails:
+	! python3 flow/rc_fit.py --routed $(FLOW_RESULTS)/5_route.odb --global-routed $(FLOW_RESULTS)/5_1_grt.odb \
+	  --table tests/cases/rc_table_met2_half_capacitance.tcl --out $(RC_FIT_OUT)/met2_half_capacitance
+
+# setup WNS after placement, clock tree and global route against sign-off's, within 0.25 ns and
+# never above it
+stage-margins:
+	python3 flow/stage_margins.py --results $(FLOW_RESULTS) --report $(SIGNOFF_OUT)/report.json \
+	  --out build/stage_margins
+
+# the check must fail against a sign-off WNS of -3 ns
+stage-margins-fails:
+	! python3 flow/stage_margins.py --results $(FLOW_RESULTS) --report tests/cases/stage_signoff_report.json \
+	  --out build/stage_margins/bad_report
+
+# whole sign-off: the flow to GDS, the sign-off command in every mode and corner, and the project's
+# own checks on the final database, which all run even when one of them fails
+
+.PHONY: signoff
+signoff: eco
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	for check in views check-sram-clock check-floorplan scan-flush four-state rc-fit rc-fit-fails stage-margins stage-margins-fails; do \
+	  $(MAKE) --no-print-directory $$check SCAN_ODB=$(ECO_RESULTS)/6_final.odb || { echo "FAILED: $$check"; status=1; }; \
+	done; \
+	exit $$status
 
 # continuous integration: function checks, the flow through placement, the early sign-off on the
 # placed database and the floorplan check

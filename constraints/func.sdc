@@ -57,11 +57,17 @@ set_max_delay -ignore_clock_latency 12.578 -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # test ports
-# test_mode, scan_en and scan_in stand still in functional operation; they are left free, so that
-# the flow times and repairs the shift paths here, and bounded to one clk period without a hold
-# check (the shift mode times them against its clocks)
-set_max_delay -ignore_clock_latency 12.578 -from [get_ports {test_mode scan_en scan_in*}]
-set_false_path -hold -from [get_ports {test_mode scan_en scan_in*}]
+# In functional operation test_mode and scan_en are held low, and sign-off reads this mode so. The
+# flow leaves them free, so that it times and repairs the shift paths here as well, bounded to one
+# clk period without a hold check (the shift mode times them against its clocks).
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  set_max_delay -ignore_clock_latency 12.578 -from [get_ports scan_in*]
+  set_false_path -hold -from [get_ports scan_in*]
+} else {
+  set_max_delay -ignore_clock_latency 12.578 -from [get_ports {test_mode scan_en scan_in*}]
+  set_false_path -hold -from [get_ports {test_mode scan_en scan_in*}]
+}
 
 # scan_out carries only the chains' last flip-flops, which the shift mode times
 set_max_delay -ignore_clock_latency 12.578 -to [get_ports scan_out*]

@@ -8,15 +8,18 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
 # parasitics
-# Sign-off's own extraction, one file a corner, where it exists, else the flow's extractor for both.
-define_process_corner -ext_model_index 0 X
-set spef_dir [env_var_or_empty ECO_SPEF_DIR]
-if {$spef_dir ne "" && [file exists $spef_dir/slow.spef] && [file exists $spef_dir/fast.spef]} {
-  read_spef -corner slow $spef_dir/slow.spef
-  read_spef -corner fast $spef_dir/fast.spef
-} else {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The kit's extraction rules, maximum for the slow corner and minimum for the fast one, as sign-off
+# takes them. Extraction drops the detailed router's patches from the database, so it runs in a
+# session of its own on the written database, and the SPEF files are read back by corner.
+proc extract_corners {odb stem} {
+  exec env EXTRACT_ODB=$odb EXTRACT_STEM=$stem openroad -exit -no_splash -threads $::env(NUM_CORES) \
+    $::env(FLOW_DIR)/extract_corners.tcl >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
 }
+file mkdir $::env(RESULTS_DIR)
+extract_corners $::env(ECO_SOURCE) $::env(RESULTS_DIR)/5_eco_before
 
 proc report_slack {label} {
   foreach corner {slow fast} {
@@ -31,7 +34,7 @@ proc report_slack {label} {
 report_slack before
 
 # SRAM clock feeds
-# A port whose read paths miss setup has its clock buffer fed from the register tree net that puts
+# A port whose read paths miss setup by more than 0.15 ns has its clock buffer fed from the register tree net that puts
 # the macro 0.35 ns ahead of the latest flip-flop capturing its read data, inside the 0.5 ns that
 # the kit's SRAM model allows. Its earliest capture flip-flops (the lookup code fields behind their
 # own gate) sit up to 1 ns ahead of the latest (the register file read data), so the half-cycle
@@ -104,7 +107,7 @@ foreach buffer [$block getInsts] {
       }
     }
   }
-  if {$worst eq "" || $worst >= 0 || $latest eq ""} {
+  if {$worst eq "" || $worst >= -0.15 || $latest eq ""} {
     continue
   }
 
@@ -153,19 +156,28 @@ repair_timing_helper -hold
 
 # Cells that kept their master and place are locked while the new and resized ones are legalized,
 # so that only those move.
+# The new and resized cells keep a site free on each side, because a cell abutting a routed
+# flip-flop left the router no access point on its pins (DRT-1231).
 set locked {}
+set placed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend placed $name
   }
 }
+source $::env(FLOW_DIR)/tie_padding.tcl
+set_placement_padding -instances [get_cells -quiet $placed] -left 1 -right 1
 detailed_placement
+set_placement_padding -instances [get_cells -quiet $placed] -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+utl::info FLW 938 "[llength $placed] new or resized cells legalized"
 
 # nets whose pins were added, resized or moved lose their wires and are routed again
 set touched {}
@@ -193,8 +205,43 @@ dict for {name net} $touched {
 global_route -end_incremental
 utl::info FLW 935 "[dict size $touched] nets to route again after the repair"
 
-if {[dict size $touched]} {
+# Should the router still find a pin without access, every net on the cells within 10 um of a
+# new or moved cell loses its wires too, and the route is run once more.
+proc route_eco {} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+if {[dict size $touched] && [catch route_eco message]} {
+  utl::warn FLW 939 "detailed route stopped ($message), routing the neighbourhood again"
+  set reach [expr {10 * [$block getDbUnitsPerMicron]}]
+  set boxes {}
+  foreach name $placed {
+    set box [[$block findInst $name] getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  global_route -start_incremental
+  set nearby 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr nearby
+          }
+        }
+        break
+      }
+    }
+  }
+  global_route -end_incremental
+  utl::info FLW 940 "$nearby more nets to route again"
+  route_eco
+}
+if {[dict size $touched]} {
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas -iterations 1
     detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
@@ -204,9 +251,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_slack after
-
-file mkdir $::env(RESULTS_DIR)
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+extract_corners $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_eco_after
+report_slack after

@@ -26,6 +26,9 @@ DROPPED = {"lib/sky130_dummy_io.lib", "lef/sky130io_fill.lef"}
 
 ANTENNA_GATE_AREA = "0.06"
 
+# metal fill layers of the kit
+FILL_LAYERS = [("met1", 36), ("met2", 41), ("met3", 34), ("met4", 51), ("met5", 59)]
+
 
 # files are rewritten only when their content changes, so that make's dates follow content
 def write_if_changed(path, text):
@@ -187,7 +190,7 @@ def main():
     # stock platform files
     for source in sorted(STOCK.rglob("*")):
         relative = source.relative_to(STOCK).as_posix()
-        if source.is_dir() or relative in DROPPED or relative == "config.mk":
+        if source.is_dir() or relative in DROPPED or relative in ("config.mk", "sky130hd.lyt"):
             continue
         # Liberty comes from the kit for every corner, as sign-off reads it
         if relative.startswith("lib/"):
@@ -198,6 +201,16 @@ def main():
         if (out / relative).exists():
             (out / relative).unlink()
             changed.append(relative + " (removed)")
+
+    # The stock layer map has no entry for metal fill, so the GDS writer dropped every fill shape
+    # of the database. Fill goes on the kit's fill layers (datatype 28 of each metal's mask layer).
+    technology = (STOCK / "sky130hd.lyt").read_text()
+    fill = ";".join(f"'{layer}.FILL : {number}/28'" for layer, number in FILL_LAYERS)
+    technology, count = re.subn(r"(<lefdef>.*?<layer-map>layer_map\()", r"\g<1>" + fill + ";", technology, count=1, flags=re.S)
+    if count != 1:
+        raise SystemExit("no LEF/DEF layer map in the stock sky130hd.lyt")
+    if write_if_changed(out / "sky130hd.lyt", technology):
+        changed.append("sky130hd.lyt")
 
     # kit corners
     for corner in CORNERS.values():

@@ -1,6 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TIMING_STAGE).odb $::env(TIMING_STAGE).sdc
-estimate_parasitics -placement
+if {[string match 5_* $::env(TIMING_STAGE)]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 set report $::env(REPORTS_DIR)/$::env(TIMING_STAGE)_timing.txt
 set channel [open $report w]

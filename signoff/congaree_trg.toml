@@ -2,11 +2,12 @@ include = "signoff/congaree_trg.limits.toml"
 patience = 4
 design = "design.json"
 
+# the routed database after the ECO stage (make eco) is the one signed off
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
-synth = "build/flow/results/sky130hd/congaree_trg/$variant/1_2_yosys.v"
+synth = "build/flow/results/sky130hd/congaree_trg/base/1_2_yosys.v"
 odb = "build/flow/results/sky130hd/congaree_trg/$variant/6_final.odb"
 gds = "build/flow/results/sky130hd/congaree_trg/$variant/6_final.gds"
 
@@ -100,3 +101,30 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops become scan flip-flops after floorplanning and are stitched into eight chains after global placement; the scan ports stand in the RTL with scan_out tied low"
+
+[[allow]]
+what = "constant_output"
+names = ["track_word[43]"]
+reason = "bit 43 of the track word is 0 by the specification's track word layout, between the expert field and the frame number"
+
+# clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through two-flop reset synchronizers in each clock domain that they clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.req_forward", "u_register_file.core_ack"]
+reason = "request and acknowledge of the register port handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.hold_addr", "u_register_port.hold_wdata", "u_register_port.hold_write"]
+reason = "the register port holds address, data and direction from the request until the acknowledge returns, and the core side takes them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.core_rdata"]
+reason = "the core side holds the read data from the acknowledge until the next request, and the register port takes it only after the synchronized acknowledge"
