@@ -68,6 +68,10 @@ foreach instance [get_cells -hierarchical *] {
       continue
     }
     foreach endpoint $endpoints {
+      # antenna diodes on a routed read-data net are loads, not capture points
+      if {[string match *__diode_* [get_property [$endpoint instance] ref_name]]} {
+        continue
+      }
       set capture [clock_pin_of [$endpoint instance]]
       if {$capture eq ""} {
         lappend problems "[get_full_name $endpoint] is not a flip-flop input"

@@ -36,4 +36,37 @@ cts 1 was kept, and a rerun of its scripts gave a bit-identical database. Its fa
 
 The lead of 0.485 ns on port 1 of table 2 leaves little margin. The capture flip-flops of one SRAM port also sit on clock branches up to 1 ns apart (the lookup 3 code fields at 4.33 ns and the register-file read flip-flops at 5.34 ns at ss), so a macro tied to the later ones reaches the earlier ones late, which is where the remaining setup misses lie. Levelling those branches is the next change.
 
-Not checked here: the tree of the committed flow, which bans the enable flip-flops, and the check on a routed database.
+Gated branches
+--------------
+
+On the netlist of commit 695c56c (enable flip-flops banned), the tree builder again left the branches behind clock gates ahead of the free flip-flops. The flip-flops behind the frame-input gates, which capture the hit ports, the lookup code gates and the fitter gates arrived 0.6 to 0.9 ns before the median free flip-flop (4.91 ns at ss). Since then flow/post_cts.tcl moves each gate whose flip-flops lead that median by more than 0.25 ns to the later register-tree net within 300 um that brings its branch closest to the median, before the SRAM feeds are chosen.
+
+.. code-block:: text
+
+   [INFO FLW-0937] u_fitter/u_capture_gate/u_cell fed from delaynet_12_clk: branch at 4.894 ns, was 4.122 ns, free median 4.910 ns
+   [INFO FLW-0937] u_fitter/u_product_gate/u_cell fed from delaynet_12_clk: branch at 5.081 ns, was 4.172 ns, free median 4.910 ns
+   [INFO FLW-0937] u_frame_input1/u_beat0_gate/u_cell fed from clknet_leaf_5_clk: branch at 5.051 ns, was 4.419 ns, free median 4.910 ns
+
+Both variants were built from the same placement (setup WNS +0.266 ns, hold +0.117 ns with ideal clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Gate levelling
+     - Setup WNS / TNS at ss (ns)
+     - Hold WNS at ff (ns)
+     - Hold buffers
+   * - cts 5
+     - yes
+     - +0.190 / 0
+     - +0.100
+     - 768
+   * - cts 6
+     - no
+     - +0.417 / 0
+     - +0.096
+     - 1,096
+
+In both, the worst setup path runs from weight RAM 1 to the register-file read data, whose flip-flops collect every macro's read data at one place. cts 5 was kept, because the port registers then sit near the mean clock arrival that the port budgets count from, and hold needs 328 fewer buffers. ``make check-sram-clock`` passed on it at both corners (largest lead 0.377 ns at ss and 0.164 ns at ff). Port 0 of weight RAM 1 is clocked 0.615 ns after the register-file read flip-flops, because no register-tree net within 1 mm is early enough, and that is the path with the least setup slack.
+

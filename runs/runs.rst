@@ -116,3 +116,73 @@ One row per run of the flow that decided something. Setup figures are at ss_100C
      - 0 after iteration 4
      - not recorded
      - First routing
+   * - base placement 5
+     - 695c56c, flow of 0d18d23
+     - detailed placement
+     - +0.266
+     - 0.00
+     - +0.117
+     - not run
+     - not run
+     - 1,999,750 um2 at 49%
+     - First pass to GDS
+   * - cts 5
+     - same
+     - clock tree with gate levelling, repair
+     - +0.190
+     - 0.00
+     - +0.100
+     - not run
+     - not run
+     - 2,028,462 um2 at 49%
+     - SRAM clocks on the register tree
+   * - cts 6
+     - same, levelling left out
+     - clock tree and repair
+     - +0.417
+     - 0.00
+     - +0.096
+     - not run
+     - not run
+     - not recorded
+     - SRAM clocks on the register tree
+   * - route 3
+     - same as cts 5
+     - global route, repair, antennas
+     - -0.205
+     - -0.74
+     - +0.090
+     - 0
+     - not run
+     - not recorded
+     - First pass to GDS
+   * - route 4 (run base)
+     - same
+     - detailed route, fill, GDS
+     - -0.133 (extracted)
+     - -0.28
+     - -0.004 (extracted)
+     - 0
+     - 0 router violations
+     - not recorded
+     - First pass to GDS
+   * - signoff base
+     - same
+     - whole sign-off
+     - -0.135
+     - -0.286
+     - met
+     - 0
+     - see signoff/pending
+     - not recorded
+     - First pass to GDS
+   * - eco 1 to 3
+     - same
+     - ECO on the routed database
+     - -0.133 before
+     - -0.28 before
+     - -0.004 before
+     - not run
+     - stopped in detailed route (DRT-1231)
+     - not recorded
+     - First pass to GDS

@@ -13,11 +13,13 @@ view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("cell-box-text-font", "0")
+view.set_config("draw-cell-box-text", "false")
 index = view.load_layout(gds, False)
 view.load_layer_props(layers)
 
-# metal and the macros' outlines only; cells, diffusion and fill would make the picture grey
-shown = {(68, 20), (69, 20), (70, 20), (71, 20), (72, 20), (235, 4)}
+# met2 and met3, which carry only signals, and the outlines; the rails and straps would hide the rest
+shown = {(69, 20), (70, 20), (235, 4)}
 node = view.begin_layers()
 while not node.at_end():
     properties = node.current()
@@ -25,7 +27,9 @@ while not node.at_end():
     view.set_layer_properties(node, properties)
     node.next()
 
-view.max_hier()
+# routing of the top cell only, with cells and macros as outlines
+view.min_hier_levels = 0
+view.max_hier_levels = int(globals().get("depth", "1"))
 box = top.dbbox()
 margin = 20.0
 target = pya.DBox(box.left - margin, box.bottom - margin, box.right + margin, box.top + margin)

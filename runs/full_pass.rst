@@ -1,0 +1,83 @@
+First pass to GDS
+=================
+
+The committed flow of commit 0d18d23 (RTL of commit 20974dd, enable flip-flops banned, gated branches levelled after the tree) was run from synthesis to GDS on eight threads as variant ``base``, and the whole sign-off ran on its final database (``signoff run signoff/congaree_trg.toml -D variant=base --record``). SRAM timing and power rest on typical-only models, so every figure that involves a macro is an estimate.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis
+     - 2 min
+     - 52,202 cells
+   * - floorplan
+     - 1 min
+     - die 2339.48 x 1799.60 um
+   * - placement
+     - 16 min
+     - setup WNS +0.266 ns, hold +0.117 ns (ideal clocks), 49% utilization
+   * - clock tree
+     - 9 min
+     - setup WNS +0.190 ns, TNS 0, hold +0.100 ns, 768 hold buffers (cts 5 in the clock-tree record)
+   * - global route
+     - 13 min
+     - no overflow, setup WNS -0.205 ns, TNS -0.74 ns, hold +0.090 ns
+   * - detailed route
+     - 85 min
+     - 0 violations after 9 iterations, two antenna rounds after it
+   * - fill and reports
+     - 4 min
+     - GDS 168 MB
+
+Global routing used 32% of met1, 26% of met2, 25% of met3 and 11% of met4, with 3.73 m of wire. Repair after it inserted 160 buffers for 172 capacitance and 39 slew misses, fixed the 29 setup misses it found and added 34 hold buffers. Antenna repair then inserted 6,152 diodes in five rounds and left three nets, and the setup misses came back (-0.205 ns), on the diode-loaded nets and on the weight RAM read into the register file.
+
+.. code-block:: text
+
+   iteration 0   34,548 violations
+   iteration 1   17,316
+   iteration 2   15,544
+   iteration 3    2,623
+   iteration 4      444
+   iteration 5       72
+   ...
+   iteration 8        0
+   antenna round 1: 14 nets, 73 diodes; round 2: 3 nets, 13 diodes; then 0
+
+Sign-off
+--------
+
+The whole run took about 40 minutes on seven jobs. Its verdict is in the table of runs and each miss is a row of signoff/pending. The main misses:
+
+.. code-block:: text
+
+   slack        setup/func/ss_100C_1v60: -0.135 ns, word_valid to u_lr_table1/u_macro/addr0[7]; 5 of 18408 endpoints
+   clocks       port_skew/func/ss_100C_1v60/clk: 0.891 ns (at most 0.5), track_word[37] at 3.66, mean 4.55; 119 of 1146
+   clocks       slew/func/tt_025C_1v80: 259.9 ps (at most 150), u_fitter/u_output_stage/sum_step[2]/CLK; 22 of 5917
+   electrical   slew/func/ss_100C_1v60: 199 pins over, worst u_lr_table4/u_macro/addr0[2] 2.606 ns (at most 1.5)
+   electrical   capacitance/func/ss_100C_1v60: 4 pins over, worst u_lr_table4/place5364/X 256.9 fF (at most 198.7)
+   lvs          gds/wires: the metal fill of met1 to met5 is in the database but not in the GDS
+
+The worst setup path runs from the output stage's ``word_valid`` through the fitter's activity, the slice's idle state and the register file's grant into the address of LR table 1. Its last gates are drive-1 cells on long wires (an ``or3_1`` taking 1.22 ns, a ``nand2_1`` driving 39 fF into the macro pin), which the repair after global routing had left alone. The slew misses sit on two SRAM address pins and on a net that carries many antenna diodes.
+
+ECO on the routed database
+--------------------------
+
+``make eco`` (flow/eco.tcl) read the routed database with parasitics extracted by the kit's maximum and minimum rules, one session each. It found setup at -0.133 ns (TNS -0.28 ns) at ss and hold at -0.004 ns at ff, repaired 88 capacitance and 10 slew misses (38 buffers), one setup endpoint and 175 hold endpoints (133 buffers), and legalized the new cells with the rest locked. Detailed routing then stopped in pin access on three reset pins of flip-flops that the repair had not touched.
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_frame_input0/beat0\[22\]$_DFF_PN0_/RESET_B does not have access point
+   [ERROR DRT-1231] Pin u_segment_finder/g_layer\[0\].priority_flags\[13\]$_DFFE_PN0P_/RESET_B does not have access point
+   [ERROR DRT-1231] Pin u_frame_input0/bitmap_hold\[71\]$_DFF_PN0_/RESET_B does not have access point
+
+A second attempt kept a free site beside each new cell and, on the same error, routes every net within 10 um of a new cell again. In that attempt the list of new cells wrongly took in every tap and diode (33,211 cells), and it was stopped. The corrected script was run once more; its outcome is given in the table of runs.
+
+Not run
+-------
+
+The RC fit and the stage comparison ran on this database (RC correlation record). The hand-off views were written from it. The SRAM clock check and the scan shift simulation were run on the final database.
