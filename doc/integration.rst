@@ -3,12 +3,12 @@ Congaree-TRG integration notes
 
 ``congaree_trg`` is a flat hard block of 2,339.48 × 1,799.60 um on sky130hd with seven SRAM macros inside. It is placed in the trigger ASIC four times, once per slice. Its function, ports and registers are given in the Congaree-TRG specification and the Congaree-TRG interface manual. These notes give what the chip needs to place, supply, clock, load and test it.
 
-The flow has been run through placement (the base build). Routing, extraction, the hand-off views and the IR-drop analysis have not been run yet, and the block is not signed off. Every figure below that names a stage comes from that stage of the base build.
+The flow has been run to GDS and through the whole sign-off (run ``base``), and the block is not signed off: its open items stand in signoff/pending. Every figure below that names a run comes from that run, and figures that involve the SRAM macros are estimates, since their models are typical-only.
 
 Hand-off views
 --------------
 
-The Makefile will build the views below from the final routed database.
+``make views`` builds the views below from the final routed database into build/views. Each corner's parasitics and timing model are written in an OpenROAD session of their own, because a session that holds several corners gives the fast model the slow corner's clock-to-output delays. The timing model leaves out the input drivers and the clock source latency, which the parent sets. The SDC files are written after the constraints have been read on the built tree, so the port budgets, which count from the mean clock arrival, appear there with their reference pins.
 
 .. list-table::
    :header-rows: 1
@@ -22,11 +22,11 @@ The Makefile will build the views below from the final routed database.
    * - Liberty
      - timing model in the ``func`` mode, one per corner: ss, 1.60 V, 100 C (slow), tt, 1.80 V, 25 C (typical) and ff, 1.95 V, -40 C (fast)
    * - netlist
-     - Verilog of the routed block, with the scan chains stitched
+     - Verilog of the routed block, with the scan chains stitched, with and without supply pins
    * - SPEF
-     - parasitics extracted from the routed block
+     - parasitics extracted from the routed block by the kit's rules, maximum at ss, nominal at tt and minimum at ff
    * - SDC
-     - one per mode, ``func`` and ``shift``
+     - ``func`` at each corner and ``shift`` at tt
 
 The parent cannot route across the block. Met1 to met4 carry its signals, and met5 carries its supply grid over the whole area.
 
@@ -93,7 +93,7 @@ The parent grid joins the block at its edges, since sky130 has no metal above me
 Static IR drop
 --------------
 
-The specification's limit for the block is a static IR drop of 3% of the supply on each rail, taken with 5 mW for each SRAM macro (35 mW for the seven). The drop is counted from the supply pins of the block. In the chip the drop of the parent grid up to those pins adds to it, so the chip's limit must be shared out between the levels, and the parent grid may use only what is left after the block's 3%. The analysis has not been run on the block yet.
+The specification's limit for the block is a static IR drop of 3% of the supply on each rail, taken with 5 mW for each SRAM macro (35 mW for the seven). The drop is counted from the supply pins of the block. In the chip the drop of the parent grid up to those pins adds to it, so the chip's limit must be shared out between the levels, and the parent grid may use only what is left after the block's 3%. Sign-off's analysis of run ``base``, fed over the 195 met5 pin shapes of each rail, gave 0.047% (0.84 mV) on VDD and 0.04% on VSS at 85.95 mW on the workload, of which 59.13 mW is in the macros (estimates). The block therefore leaves nearly all of the 3% to the parent grid, as long as the parent meets every met5 strap end.
 
 Clocks and resets
 -----------------

@@ -97,5 +97,13 @@ Own checks
    * - scan shift through all eight chains, Icarus, netlist of the placed database
      - ``make scan-flush``
      - a copy with the scan inputs of chains 2 and 5 crossed (``make scan-flush-fails``)
+   * - RC fit and the 200 worst setup paths at global route against extraction, within 5%
+     - ``make rc-fit``
+     - the fitted table with met2's capacitance halved (``make rc-fit-fails``)
+   * - setup WNS after placement, clock tree and global route against sign-off's
+     - ``make stage-margins``
+     - a sign-off report with a setup WNS of -3 ns (``make stage-margins-fails``)
+
+The scan shift simulation was also run on the final database of run ``base`` and passed on all eight chains (1,521 shift cycles). The SRAM clock check was run on that database too, with the kit's extraction rules, and failed there on port 1 of LR table 3 (a lead of 0.672 ns at ss). On that run the sign-off tool ran the testbench on the synthesized and the final netlist (check gatesim), from three random starts and from all ones, and every run passed.
 
 The four-state run on the netlist also passes when the resets never act, because the PDK's flip-flop models leave the unknown state within a few edges. Only the RTL run is sensitive to a missing reset.

@@ -19,9 +19,16 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
+# The routed database is extracted with the kit's rules for the corner, as sign-off does, and the
+# parasitics are read back from SPEF: annotated straight from the extractor, the clock arrivals at
+# the slow corner came out at half of sign-off's.
 if {$routed} {
+  set rules [expr {$corner eq "slow" ? "max" : "min"}]
+  set spef [file join $::env(RESULTS_DIR) sram_clock_$corner.spef]
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

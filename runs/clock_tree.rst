@@ -70,3 +70,17 @@ Both variants were built from the same placement (setup WNS +0.266 ns, hold +0.1
 
 In both, the worst setup path runs from weight RAM 1 to the register-file read data, whose flip-flops collect every macro's read data at one place. cts 5 was kept, because the port registers then sit near the mean clock arrival that the port budgets count from, and hold needs 328 fewer buffers. ``make check-sram-clock`` passed on it at both corners (largest lead 0.377 ns at ss and 0.164 ns at ff). Port 0 of weight RAM 1 is clocked 0.615 ns after the register-file read flip-flops, because no register-tree net within 1 mm is early enough, and that is the path with the least setup slack.
 
+
+On the routed database
+----------------------
+
+On the final database of run ``base`` the check first reported every macro as unmeasurable, because the antenna diodes on the read-data nets appeared among the capture points. They are skipped now. Its clock arrivals at ss then came out at about half of sign-off's (2.2 ns against 4.55 ns mean), with the parasitics annotated straight from the extractor. The check now extracts with the kit's rules for the corner, writes SPEF and reads it back, as sign-off does, and the arrivals agree with sign-off's.
+
+.. code-block:: text
+
+   FAIL u_lr_table3/u_macro slow: worst lead 0.672 ns (clk1 at 4.099 ns, u_lr_lookup3/code[4]$_DFFE_PP_/CLK at 4.770 ns)
+   PASS u_weight_ram1/u_macro slow: worst lead -0.529 ns (clk0 at 5.224 ns, u_register_file/core_rdata[19]$_SDFFE_PN0P_/CLK at 4.694 ns)
+   SRAM clock lead at slow, limit 0.5 ns: FAIL
+   SRAM clock lead at fast, limit 0.5 ns: PASS   (largest lead 0.195 ns)
+
+Port 1 of LR table 3 was placed 0.364 ns ahead of its latest capture flip-flop in the estimate after the tree and ends 0.672 ns ahead after routing, since the routed clock wires of the gated lookup branch are slower than estimated. The feed needs a margin for that, or a choice made again after global routing. The port skew that sign-off reports (0.891 ns) comes from the track-word registers, which sit behind the output stage's track gate. The levelling left that gate alone because in the flow's estimate its branch led the free median by less than 0.25 ns.

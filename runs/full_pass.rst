@@ -51,7 +51,7 @@ Global routing used 32% of met1, 26% of met2, 25% of met3 and 11% of met4, with 
 Sign-off
 --------
 
-The whole run took about 40 minutes on seven jobs. Its verdict is in the table of runs and each miss is a row of signoff/pending. The main misses:
+The whole run took 43 minutes on seven jobs, DRC most of it. These passed: lock, design, bench, coverage, mutants, gatesim on both netlists, size, equivalence, RTL match, placement, macros, grid, routing (0 violations), antenna, power (85.95 mW on the workload, 59.13 mW of it in the macros, an estimate), IR drop (0.047% on VDD, 0.04% on VSS, an estimate), corners, parasitics, exceptions, sdc, constrained and goals. The main misses:
 
 .. code-block:: text
 
@@ -60,9 +60,16 @@ The whole run took about 40 minutes on seven jobs. Its verdict is in the table o
    clocks       slew/func/tt_025C_1v80: 259.9 ps (at most 150), u_fitter/u_output_stage/sum_step[2]/CLK; 22 of 5917
    electrical   slew/func/ss_100C_1v60: 199 pins over, worst u_lr_table4/u_macro/addr0[2] 2.606 ns (at most 1.5)
    electrical   capacitance/func/ss_100C_1v60: 4 pins over, worst u_lr_table4/place5364/X 256.9 fF (at most 198.7)
-   lvs          gds/wires: the metal fill of met1 to met5 is in the database but not in the GDS
+   electrical   port_buffers: 11 test ports meet logic with no buffer
+   lvs, drc     gds/wires: the metal fill of met1 to met5 is in the database but not in the GDS
+   crossings    10432 crossings with no [[crossing]] entry
+   structure    track_word[43] is a constant output
 
-The worst setup path runs from the output stage's ``word_valid`` through the fitter's activity, the slice's idle state and the register file's grant into the address of LR table 1. Its last gates are drive-1 cells on long wires (an ``or3_1`` taking 1.22 ns, a ``nand2_1`` driving 39 fF into the macro pin), which the repair after global routing had left alone. The slew misses sit on two SRAM address pins and on a net that carries many antenna diodes.
+Hold was met at every corner (+0.056 ns at ff). The DRC deck found no violation, on a GDS without fill. The remaining checks failed only because their rows in signoff/pending had nothing left to hold, and those rows were removed.
+
+The worst setup path runs from the output stage's ``word_valid`` through the fitter's activity, the slice's idle state and the register file's grant into the address of LR table 1. Its last gates are drive-1 cells on long wires (an ``or3_1`` taking 1.22 ns, a ``nand2_1`` driving 39 fF into the macro pin), which the repair after global routing had left alone. The slew misses sit on two SRAM address pins of LR table 4 and on a net that carries many antenna diodes. The track-word registers sit behind the output stage's track gate, which the levelling after the tree did not move (its branch led the free median by less than 0.25 ns in the flow's estimate), and sign-off puts them 0.89 ns ahead of the mean port-register arrival. The test ports are stitched into the chains after the flow has buffered the ports, so they have no buffer.
+
+Three changes followed and were judged again on the same database with runs of their own: ``[[crossing]]`` entries for the resets, the handshake synchronizers and the held address, data and read data; case analysis holding ``test_mode`` and ``scan_en`` low in sign-off's functional mode, since the reset bypass of ``test_mode`` otherwise reaches every flip-flop; and an ``[[allow]]`` for bit 43 of the track word, which the specification fixes at 0. ``--only crossings,structure`` then passed both checks, and ``--only slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics`` gave the same slack, clock and electrical figures as before. The GDS writer now maps the fill to the kit's fill layers (flow/make_platform.py); no GDS has been written with it yet.
 
 ECO on the routed database
 --------------------------
@@ -77,7 +84,16 @@ ECO on the routed database
 
 A second attempt kept a free site beside each new cell and, on the same error, routes every net within 10 um of a new cell again. In that attempt the list of new cells wrongly took in every tap and diode (33,211 cells), and it was stopped. The corrected script was run once more; its outcome is given in the table of runs.
 
-Not run
--------
+Correlation and own checks
+--------------------------
 
-The RC fit and the stage comparison ran on this database (RC correlation record). The hand-off views were written from it. The SRAM clock check and the scan shift simulation were run on the final database.
+``make rc-fit`` on this run gave 183 of the 200 worst setup paths within 5% (RC correlation record). ``make stage-margins`` against this sign-off:
+
+.. code-block:: text
+
+   stage       stage WNS  sign-off  difference
+   3_place        +0.266    -0.135      +0.400  FAIL
+   4_cts          +0.190    -0.135      +0.325  FAIL
+   5_1_grt        -0.205    -0.135      -0.070  PASS
+
+Placement and the tree are optimistic, because setup is lost after them to antenna diodes and to drive-1 gates on long wires that later repair does not reach. ``make views`` wrote the hand-off views of this database, and ``make check-sram-clock`` was run on it.

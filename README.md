@@ -23,8 +23,8 @@ Figures come from run `base` (flow of commit 0d18d23, RTL of commit 20974dd) unl
 | Clock skew at the ports | 0.5 ns at most | 0.891 ns (track-word registers) | `signoff run`, check clocks |
 | Coverage | 90% of lines and branches | passed | `signoff run`, check coverage |
 | Mutants | 85% of 30, 70% of 20 in control logic | passed (two survivors argued in the verification summary) | `signoff run`, check mutants |
-| Scan chains | eight, chain 7 on `reg_clk` alone | 833, 833, 833, 832, 833, 833, 832 and 88 flip-flops, each shifted through | `make scan-flush` |
-| SRAM clock lead | at most 0.5 ns at ss and ff | see runs/clock_tree.rst | `make check-sram-clock` |
+| Scan chains | eight, chain 7 on `reg_clk` alone | 833, 833, 833, 832, 833, 833, 832 and 88 flip-flops, each shifted through on the final database | `make scan-flush` |
+| SRAM clock lead | at most 0.5 ns at ss and ff | 0.672 ns at ss on port 1 of LR table 3 (fails), 0.195 ns at ff | `make check-sram-clock` on the final database |
 | RC correlation | 200 worst setup paths within 5% at global route | 183 within 5%, worst +9.05% | `make rc-fit` |
 | Stage margins | within 0.25 ns of sign-off, never optimistic | placement +0.401, clock tree +0.325 (optimistic); global route -0.070 | `make stage-margins` |
 | Sign-off | SIGNOFF PASS | not reached, misses in signoff/pending | `make signoff` |
