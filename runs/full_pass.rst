@@ -61,7 +61,7 @@ The whole run took 43 minutes on seven jobs, DRC most of it. These passed: lock,
    electrical   slew/func/ss_100C_1v60: 199 pins over, worst u_lr_table4/u_macro/addr0[2] 2.606 ns (at most 1.5)
    electrical   capacitance/func/ss_100C_1v60: 4 pins over, worst u_lr_table4/place5364/X 256.9 fF (at most 198.7)
    electrical   port_buffers: 11 test ports meet logic with no buffer
-   lvs, drc     gds/wires: the metal fill of met1 to met5 is in the database but not in the GDS
+   lvs, drc     gds/wires: the metal fill of met1 to met5 is in the database but not in the GDS (mended since)
    crossings    10432 crossings with no [[crossing]] entry
    structure    track_word[43] is a constant output
 
@@ -69,7 +69,7 @@ Hold was met at every corner (+0.056 ns at ff). The DRC deck found no violation,
 
 The worst setup path runs from the output stage's ``word_valid`` through the fitter's activity, the slice's idle state and the register file's grant into the address of LR table 1. Its last gates are drive-1 cells on long wires (an ``or3_1`` taking 1.22 ns, a ``nand2_1`` driving 39 fF into the macro pin), which the repair after global routing had left alone. The slew misses sit on two SRAM address pins of LR table 4 and on a net that carries many antenna diodes. The track-word registers sit behind the output stage's track gate, which the levelling after the tree did not move (its branch led the free median by less than 0.25 ns in the flow's estimate), and sign-off puts them 0.89 ns ahead of the mean port-register arrival. The test ports are stitched into the chains after the flow has buffered the ports, so they have no buffer.
 
-Three changes followed and were judged again on the same database with runs of their own: ``[[crossing]]`` entries for the resets, the handshake synchronizers and the held address, data and read data; case analysis holding ``test_mode`` and ``scan_en`` low in sign-off's functional mode, since the reset bypass of ``test_mode`` otherwise reaches every flip-flop; and an ``[[allow]]`` for bit 43 of the track word, which the specification fixes at 0. ``--only crossings,structure`` then passed both checks, and ``--only slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics`` gave the same slack, clock and electrical figures as before. The GDS writer now maps the fill to the kit's fill layers (flow/make_platform.py); no GDS has been written with it yet.
+Three changes followed and were judged again on the same database with runs of their own: ``[[crossing]]`` entries for the resets, the handshake synchronizers and the held address, data and read data; case analysis holding ``test_mode`` and ``scan_en`` low in sign-off's functional mode, since the reset bypass of ``test_mode`` otherwise reaches every flip-flop; and an ``[[allow]]`` for bit 43 of the track word, which the specification fixes at 0. ``--only crossings,structure`` then passed both checks, and ``--only slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics`` gave the same slack, clock and electrical figures as before. The GDS writer now maps the fill to the kit's fill layers (flow/make_platform.py). The GDS of run ``base`` was written again with it, and ``--only drc,lvs`` then passed both checks: the kit's DRC deck found no violation (density is not part of the deck's run) and LVS matched every pin and port, with the SRAMs as black boxes. A partial run with ``--record`` renewed the timing, crossing and structure figures in runs/signoff.csv under the committed constraints.
 
 ECO on the routed database
 --------------------------
@@ -82,7 +82,18 @@ ECO on the routed database
    [ERROR DRT-1231] Pin u_segment_finder/g_layer\[0\].priority_flags\[13\]$_DFFE_PN0P_/RESET_B does not have access point
    [ERROR DRT-1231] Pin u_frame_input0/bitmap_hold\[71\]$_DFF_PN0_/RESET_B does not have access point
 
-A second attempt kept a free site beside each new cell and, on the same error, routes every net within 10 um of a new cell again. In that attempt the list of new cells wrongly took in every tap and diode (33,211 cells), and it was stopped. The corrected script was run once more; its outcome is given in the table of runs.
+A second attempt kept a free site beside each new cell and, on the same error, routes every net within 10 um of a new cell again. In that attempt the list of new cells wrongly took in every tap and diode (33,211 cells), and it was stopped. The corrected third attempt legalized 180 new or resized cells, met the same error on the same three pins, and then routed 3,358 more nets of the neighbourhood again. That route did not converge:
+
+.. code-block:: text
+
+   iteration 0   35,678 violations
+   iteration 1   17,832
+   iteration 2   16,720
+   iteration 3    3,648
+   iteration 7      828
+   iteration 64     823 (met1 241 spacing and 226 shorts, met3 147 shorts)
+
+The attempt was stopped, and run ``base`` stands as the routed database. The three pins keep failing pin access although the repair did not touch their cells, so the next attempt must find what changed around them (a new cell within a site or two, or the reset net's new buffers) before routing more nets again.
 
 Correlation and own checks
 --------------------------

@@ -173,7 +173,7 @@ One row per run of the flow that decided something. Setup figures are at ss_100C
      - -0.286
      - met
      - 0
-     - see signoff/pending
+     - 0 (deck), LVS clean
      - not recorded
      - First pass to GDS
    * - eco 1 to 3
@@ -183,6 +183,6 @@ One row per run of the flow that decided something. Setup figures are at ss_100C
      - -0.28 before
      - -0.004 before
      - not run
-     - stopped in detailed route (DRT-1231)
+     - DRT-1231, then 823 violations after 64 iterations
      - not recorded
      - First pass to GDS

@@ -4,7 +4,7 @@ Congaree-TRG is one slice of a Level-1 trigger ASIC for a drift chamber. It take
 
 ![Routed layout, met2 and met3](runs/routed.png)
 
-The function is given in doc/ (Congaree-TRG specification, Congaree-TRG interface, integration notes, design review, verification). The block is not signed off. The committed flow has been run from synthesis to GDS and the whole sign-off has run on the result (run `base`, runs/full_pass.rst). Its misses stand in signoff/pending, each with its figure. The RTL is frozen at commit 20974dd: the results of that run call for no RTL change, because its last setup misses are drive-1 gates on long wires that an ECO can resize (runs/full_pass.rst).
+The function is given in doc/ (Congaree-TRG specification, Congaree-TRG interface, integration notes, design review, verification). The block is not signed off. The committed flow has been run from synthesis to GDS and the whole sign-off has run on the result (run `base`, runs/full_pass.rst). Its misses stand in signoff/pending, each with its figure. The stages of `make signoff` were run one at a time in one build folder, not yet as one command from a clean checkout. The RTL is frozen at commit 20974dd. The results of run `base` call for no RTL change, because its last setup misses come from drive-1 gates on long wires and antenna diodes, which resizing on the routed database is meant to close, although that ECO stage does not complete yet (runs/full_pass.rst).
 
 ## Targets and results
 
@@ -19,6 +19,7 @@ Figures come from run `base` (flow of commit 0d18d23, RTL of commit 20974dd) unl
 | Cells | about 37,000 | 52,202 after synthesis | `make synth` |
 | Outline | width 1.3 times height, 46% starting utilization | 2339.48 x 1799.60 um, ratio 1.3000, 46% | `make floorplan` |
 | Routing layers | signals met1 to met4, grid on met4 and met5 | 0 routing violations, met5 free of signals | `signoff run`, check routing |
+| DRC and LVS | no violation, every pin and port on its net | 0 DRC violations, LVS clean with the SRAMs as black boxes | `signoff run --only drc,lvs` on the GDS with fill |
 | Static IR drop | 3% per rail, 5 mW per SRAM | 0.05% on VDD, 0.04% on VSS (estimate) | `signoff run`, check ir |
 | Clock skew at the ports | 0.5 ns at most | 0.891 ns (track-word registers) | `signoff run`, check clocks |
 | Coverage | 90% of lines and branches | passed | `signoff run`, check coverage |
@@ -26,7 +27,7 @@ Figures come from run `base` (flow of commit 0d18d23, RTL of commit 20974dd) unl
 | Scan chains | eight, chain 7 on `reg_clk` alone | 833, 833, 833, 832, 833, 833, 832 and 88 flip-flops, each shifted through on the final database | `make scan-flush` |
 | SRAM clock lead | at most 0.5 ns at ss and ff | 0.672 ns at ss on port 1 of LR table 3 (fails), 0.195 ns at ff | `make check-sram-clock` on the final database |
 | RC correlation | 200 worst setup paths within 5% at global route | 183 within 5%, worst +9.05% | `make rc-fit` |
-| Stage margins | within 0.25 ns of sign-off, never optimistic | placement +0.401, clock tree +0.325 (optimistic); global route -0.070 | `make stage-margins` |
+| Stage margins | within 0.25 ns of sign-off, never optimistic | placement +0.400, clock tree +0.325 (optimistic); global route -0.070 | `make stage-margins` |
 | Sign-off | SIGNOFF PASS | not reached, misses in signoff/pending | `make signoff` |
 
 The cell count depends on the mapping. Synthesis maps for delay with many small cells (0.376 mm2 of standard cells, close to the plan's 0.40 mm2), and `LANES` stays at 16 because fewer lanes cannot meet the latency and the interval.
