@@ -80,21 +80,33 @@ route: flow-stamps
 final: flow-stamps
 	$(ORFS) final
 
-# repair on the routed database as a variant of its own (flow/eco.tcl), then fill, reports and
-# GDS; this variant is the one signed off
+# repair on the routed database as a variant of its own (flow/eco.tcl): clock and port edits
+# chosen on its extraction (flow/eco_edits.tcl), legalized, the block routed again with the flow's
+# settings and repaired on the way (flow/eco_repair.tcl); then fill, reports and GDS. A stamp of the
+# scripts and the routed database lets a rerun skip the stage when neither changed.
 ECO_VARIANT := eco
 ECO_RESULTS := $(FLOW_BUILD)/results/sky130hd/congaree_trg/$(ECO_VARIANT)
+ECO_INPUTS := flow/eco.tcl flow/eco_edits.tcl flow/eco_repair.tcl flow/extract_corners.tcl flow/tie_padding.tcl \
+	flow/pre_global_route.tcl flow/post_global_route.tcl constraints/func.sdc flow/config.mk
 eco: route
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-	  ECO_SOURCE=$(CURDIR)/$(FLOW_RESULTS)/5_route.odb FLOW_VARIANT=$(ECO_VARIANT)
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
+	@mkdir -p $(ECO_RESULTS) $(FLOW_STAMPS)
+	@sha256sum $(ECO_INPUTS) $(FLOW_RESULTS)/5_route.odb > $(FLOW_STAMPS)/eco.new
+	@if cmp -s $(FLOW_STAMPS)/eco.new $(FLOW_STAMPS)/eco.sum && [ -f $(ECO_RESULTS)/6_final.gds ]; then \
+	  echo "eco: scripts and routed database unchanged, $(ECO_RESULTS) kept"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/eco.sum $(ECO_RESULTS)/6_final.gds && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+	    ECO_SOURCE=$(CURDIR)/$(FLOW_RESULTS)/5_route.odb FLOW_VARIANT=$(ECO_VARIANT) && \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds && \
+	  mv $(FLOW_STAMPS)/eco.new $(FLOW_STAMPS)/eco.sum; \
+	fi
 
 # hand-off views of the final database: SPEF and a timing model for each corner, each in a session
 # of its own, and the abstract, netlists, constraints and GDS
 VIEW_DIR := build/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEW_ODB ?= $(ECO_RESULTS)/6_final.odb
-VIEW_GDS ?= $(ECO_RESULTS)/6_final.gds
+VIEW_ODB ?= $(SIGNOFF_RESULTS)/6_final.odb
+VIEW_GDS ?= $(SIGNOFF_RESULTS)/6_final.gds
 
 .PHONY: views
 views:
@@ -110,7 +122,7 @@ views:
 	ls -l $(VIEW_DIR)
 
 # SRAM clock lead over the flip-flops capturing the read data, one corner a session
-SRAM_CLOCK_ODB ?= $(ECO_RESULTS)/6_final.odb
+SRAM_CLOCK_ODB ?= $(SIGNOFF_RESULTS)/6_final.odb
 check-sram-clock:
 	status=0; for corner in slow fast; do \
 	  SRAM_CLOCK_ODB=$(abspath $(SRAM_CLOCK_ODB)) SRAM_CLOCK_CORNER=$$corner \
@@ -149,7 +161,13 @@ check-floorplan-fails:
 place-timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl TIMING_STAGE=3_place
 
-SIGNOFF_OUT := build/signoff/congaree_trg
+# The variant signed off: base, the flow as it stands, or eco, with the ECO stage on top
+# (make signoff SIGNOFF_VARIANT=eco).
+SIGNOFF_VARIANT ?= base
+SIGNOFF_RESULTS = $(FLOW_BUILD)/results/sky130hd/congaree_trg/$(SIGNOFF_VARIANT)
+SIGNOFF_STAGE_base := final
+SIGNOFF_STAGE_eco := eco
+SIGNOFF_OUT = build/signoff/$(SIGNOFF_VARIANT)
 
 # per-layer resistance and capacitance fitted to this block's extraction, and the global-route
 # estimate of the 200 worst setup paths against their extracted delay, within 5%
@@ -180,11 +198,11 @@ stage-margins-fails:
 # own checks on the final database, which all run even when one of them fails
 
 .PHONY: signoff
-signoff: eco
+signoff: $(SIGNOFF_STAGE_$(SIGNOFF_VARIANT))
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	for check in views check-sram-clock check-floorplan scan-flush four-state rc-fit rc-fit-fails stage-margins stage-margins-fails; do \
-	  $(MAKE) --no-print-directory $$check SCAN_ODB=$(ECO_RESULTS)/6_final.odb || { echo "FAILED: $$check"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check SCAN_ODB=$(SIGNOFF_RESULTS)/6_final.odb || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -6,6 +6,7 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 
 # parasitics
 # The kit's extraction rules, maximum for the slow corner and minimum for the fast one, as sign-off
@@ -19,7 +20,14 @@ proc extract_corners {odb stem} {
   }
 }
 file mkdir $::env(RESULTS_DIR)
-extract_corners $::env(ECO_SOURCE) $::env(RESULTS_DIR)/5_eco_before
+# ECO_SPEF_STEM names SPEF files already extracted from the same database, for a trial of the edits
+if {[info exists ::env(ECO_SPEF_STEM)]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF_STEM)_$corner.spef
+  }
+} else {
+  extract_corners $::env(ECO_SOURCE) $::env(RESULTS_DIR)/5_eco_before
+}
 
 proc report_slack {label} {
   foreach corner {slow fast} {
@@ -33,16 +41,35 @@ proc report_slack {label} {
 }
 report_slack before
 
-# SRAM clock feeds
-# A port whose read paths miss setup by more than 0.15 ns has its clock buffer fed from the register tree net that puts
-# the macro 0.35 ns ahead of the latest flip-flop capturing its read data, inside the 0.5 ns that
-# the kit's SRAM model allows. Its earliest capture flip-flops (the lookup code fields behind their
-# own gate) sit up to 1 ns ahead of the latest (the register file read data), so the half-cycle
-# paths gain what the lead gains.
+# cells as routed, to tell the new, resized and moved ones at the end
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+# nets whose pins change without a change of cell
+set rewired {}
+proc rewire {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set ::rewired [$old getName] 1
+  }
+  $iterm disconnect
+  $iterm connect $net
+  dict set ::rewired [$net getName] 1
+}
+
 proc tree_buffer {inst} {
   return [regexp {^sky130_fd_sc_hd__(clk)?buf_\d+$} [[$inst getMaster] getName]]
 }
+proc clock_gate {inst} {
+  return [string match *dlclkp* [[$inst getMaster] getName]]
+}
+proc diode {inst} {
+  return [string match *__diode_* [[$inst getMaster] getName]]
+}
 
+# nets below the root that only tree buffers reach, with no clock gate on the way; the SRAM clock
+# buffers and their feeds are no part of it
 proc register_tree {root} {
   set found {}
   set nets [list $root]
@@ -51,7 +78,7 @@ proc register_tree {root} {
     set nets [lrange $nets 1 end]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [tree_buffer $inst] && ![string match sram_clock_buffer_* [$inst getName]]} {
+      if {[$iterm isInputSignal] && [tree_buffer $inst] && ![string match sram_clock_* [$inst getName]]} {
         set output [[$inst getFirstOutput] getNet]
         if {$output ne "NULL"} {
           lappend nets $output
@@ -61,6 +88,31 @@ proc register_tree {root} {
     }
   }
   return $found
+}
+
+# flip-flop clock pins below a net, through tree buffers and, with gates set, through clock gates
+proc clock_sinks {root gates} {
+  set sinks {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[tree_buffer $inst] || ($gates && [clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")} {
+        set output [[$inst getFirstOutput] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[$iterm isClocked] && ![clock_gate $inst] && [[$inst getMaster] getType] ne "BLOCK"} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
 }
 
 proc sta_pin {iterm} {
@@ -75,177 +127,184 @@ proc rise_arrival {pin} {
   return $arrival
 }
 
-set target_lead 0.35
-set refed {}
-foreach buffer [$block getInsts] {
-  if {![string match sram_clock_buffer_* [$buffer getName]]} {
-    continue
-  }
-  set input [$buffer findITerm A]
-  set output_net [[$buffer findITerm X] getNet]
-  set sram_pin ""
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set sram_pin $iterm
+proc mean_arrival {iterms} {
+  set sum 0.0
+  set count 0
+  foreach iterm $iterms {
+    set arrival [rise_arrival [sta_pin $iterm]]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
     }
   }
-  set port [string index [[$sram_pin getMTerm] getName] end]
-  set outputs [get_pins "[[$sram_pin getInst] getName]/dout$port*"]
-  set latest ""
-  set worst ""
-  foreach endpoint [get_fanout -from $outputs -endpoints_only -flat] {
-    set slack [get_property $endpoint slack_max]
-    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
-      set worst $slack
+  if {!$count} {
+    return ""
+  }
+  return [expr {$sum / $count}]
+}
+
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# The input pin that a branch is fed at: the tree builder's delay buffers ahead of a gate, and an
+# SRAM feed buffer, count as part of the branch.
+proc branch_head {iterm} {
+  while 1 {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {delaybuf_\d+_|^sram_clock_feed_} [[$driver getInst] getName]]} {
+      return $iterm
     }
-    foreach pin [get_pins -of_objects [$endpoint instance]] {
-      if {[get_property $pin is_register_clock]} {
-        set arrival [rise_arrival $pin]
-        if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
-          set latest $arrival
-        }
+    set iterm [[$driver getInst] findITerm A]
+  }
+}
+
+# nets below an input pin, through buffers and gates
+proc downstream {iterm} {
+  set found {}
+  set nets [list [[[$iterm getInst] getFirstOutput] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] 1
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[$load isInputSignal] && ([tree_buffer $inst] || [clock_gate $inst])} {
+        lappend nets [[$inst getFirstOutput] getNet]
       }
     }
   }
-  if {$worst eq "" || $worst >= -0.15 || $latest eq ""} {
-    continue
-  }
+  return $found
+}
 
-  set feed [$input getNet]
-  set delay [expr {[rise_arrival [sta_pin $sram_pin]] - [rise_arrival [sta_pin [$feed getFirstOutput]]]}]
-  lassign [$buffer getLocation] x y
+# the register tree net within reach whose arrival at the driver's output, plus the branch's own
+# delay, comes closest to the target; among those within 20 ps, the nearest. Nets below the head
+# and the delay chains ahead of gates are left out.
+proc choose_feed {head inst target delay reach} {
   set best ""
-  foreach net [register_tree [$block findNet clk]] {
-    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$distance > 1000 * [$block getDbUnitsPerMicron]} {
+  set below [downstream $head]
+  foreach net [register_tree [$::block findNet clk]] {
+    set driver [$net getFirstOutput]
+    if {[dict exists $below [$net getName]] || [string match *delaybuf_* [[$driver getInst] getName]]} {
       continue
     }
-    set arrival [rise_arrival [sta_pin [$net getFirstOutput]]]
+    set far [distance [$driver getInst] $inst]
+    if {$far > $reach} {
+      continue
+    }
+    set arrival [rise_arrival [sta_pin $driver]]
     if {$arrival eq ""} {
       continue
     }
-    set miss [expr {abs($latest - $arrival - $delay - $target_lead)}]
-    if {$best eq "" || $miss < [lindex $best 0] - 0.02 || ($miss < [lindex $best 0] + 0.02 && $distance < [lindex $best 2])} {
-      set best [list $miss $net $distance]
+    set miss [expr {abs($arrival + $delay - $target)}]
+    if {$best eq "" || $miss < [lindex $best 0] - 0.02 || ($miss < [lindex $best 0] + 0.02 && $far < [lindex $best 2])} {
+      set best [list $miss $net $far [expr {$arrival + $delay - $target}]]
     }
   }
-  if {$best eq "" || [lindex $best 1] eq $feed} {
-    continue
-  }
-  set net [lindex $best 1]
-  $input disconnect
-  $input connect $net
-  lappend refed $feed $net
-  utl::info FLW 936 [format "%s/%s (worst read slack %.3f ns) fed from %s instead of %s" \
-    [[$sram_pin getInst] getName] [[$sram_pin getMTerm] getName] $worst [$net getName] [$feed getName]]
+  return $best
 }
 
-# cells as routed
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
 
-# repair
+# Edits
+# The clock and port edits are chosen on the extracted timing of the routed database
+# (flow/eco_edits.tcl). New cells are then legalized with every unchanged cell locked.
 remove_fillers
-global_route -start_incremental
-repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold
+source $::env(FLOW_DIR)/eco_edits.tcl
+source $::env(FLOW_DIR)/tie_padding.tcl
 
 # Cells that kept their master and place are locked while the new and resized ones are legalized,
-# so that only those move.
-# The new and resized cells keep a site free on each side, because a cell abutting a routed
-# flip-flop left the router no access point on its pins (DRT-1231).
-set locked {}
-set placed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  } elseif {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend placed $name
-  }
-}
-source $::env(FLOW_DIR)/tie_padding.tcl
-set_placement_padding -instances [get_cells -quiet $placed] -left 1 -right 1
-detailed_placement
-set_placement_padding -instances [get_cells -quiet $placed] -left 0 -right 0
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-utl::info FLW 938 "[llength $placed] new or resized cells legalized"
-
-# nets whose pins were added, resized or moved lose their wires and are routed again
-set touched {}
-foreach net $refed {
-  dict set touched [$net getName] $net
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+# so that only those move, with two free sites on either side.
+proc legalize {} {
+  set locked {}
+  set placed {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::before $name] && [lindex [dict get $::before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } elseif {![dict exists $::before $name] || [lindex [dict get $::before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend placed $name
     }
   }
+  if {[llength $placed]} {
+    set_placement_padding -instances [get_cells -quiet $placed] -left 2 -right 2
+    detailed_placement
+    set_placement_padding -instances [get_cells -quiet $placed] -left 0 -right 0
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  utl::info FLW 938 "[llength $placed] new or resized cells legalized"
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+legalize
+
+# Routing again
+# Detailed routing on the routed database found no access point on three reset pins of cells that
+# no edit had touched (DRT-1231), whichever nets were rerouted. So every signal wire is taken up,
+# and the block is routed again from pin access on, with the flow's settings: global route with
+# its layer adjustments, timing repair on global-route parasitics, antenna repair, detailed route.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
   }
 }
-global_route -end_incremental
-utl::info FLW 935 "[dict size $touched] nets to route again after the repair"
+utl::info FLW 935 "$unrouted nets to route again"
+set access_args {}
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+pin_access {*}$access_args
+source $::env(FLOW_DIR)/pre_global_route.tcl
+set grt_args {-congestion_iterations 30 -congestion_report_iter_step 5 -verbose}
+if {[info exists ::env(GLOBAL_ROUTE_ARGS)]} {
+  set grt_args $::env(GLOBAL_ROUTE_ARGS)
+}
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt {*}$grt_args
+estimate_parasitics -global_routing
+report_slack "after the edits, at global route"
 
-# Should the router still find a pin without access, every net on the cells within 10 um of a
-# new or moved cell loses its wires too, and the route is run once more.
+# Repair on global-route parasitics (flow/eco_repair.tcl), each step legalized and its nets routed
+# globally again, as the flow does after global route
+source $::env(FLOW_DIR)/eco_repair.tcl
+global_route -start_incremental
+legalize
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_slack "after the repair, at global route"
+source $::env(FLOW_DIR)/post_global_route.tcl
+if {[info exists ::env(ECO_STOP_AT_GLOBAL_ROUTE)]} {
+  write_db $::env(RESULTS_DIR)/5_eco_grt.odb
+  exit
+}
+
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 proc route_eco {} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$::route_args
 }
-if {[dict size $touched] && [catch route_eco message]} {
-  utl::warn FLW 939 "detailed route stopped ($message), routing the neighbourhood again"
-  set reach [expr {10 * [$block getDbUnitsPerMicron]}]
-  set boxes {}
-  foreach name $placed {
-    set box [[$block findInst $name] getBBox]
-    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-  }
-  global_route -start_incremental
-  set nearby 0
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach area $boxes {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr nearby
-          }
-        }
-        break
-      }
-    }
-  }
-  global_route -end_incremental
-  utl::info FLW 940 "$nearby more nets to route again"
+route_eco
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
   route_eco
 }
-if {[dict size $touched]} {
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas -iterations 1
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
-  }
+check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 939 "the ECO left unrouted nets"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
