@@ -279,6 +279,7 @@ legalize
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_slack "after the repair, at global route"
+report_checks -path_delay max -corner slow -group_path_count 2 -fields {slew cap fanout}
 source $::env(FLOW_DIR)/post_global_route.tcl
 if {[info exists ::env(ECO_STOP_AT_GLOBAL_ROUTE)]} {
   write_db $::env(RESULTS_DIR)/5_eco_grt.odb

@@ -1,7 +1,8 @@
 # SRAM clock feeds
 # A port is fed again when it leads the latest flip-flop capturing its read data by more than
 # 0.45 ns at the slow corner (the kit's SRAM model allows 0.5 ns), or when its read paths miss
-# setup by more than 0.15 ns. The new feed aims at a lead of 0.3 ns.
+# setup by more than 0.15 ns. The new feed aims at a lead of 0.4 ns, since every 0.1 ns less lead
+# is taken from the read paths.
 proc sram_pin {buffer} {
   foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
     if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
@@ -33,13 +34,18 @@ proc read_capture {sram_pin} {
   return [list $latest $worst]
 }
 
+# ECO_EDITS lists the kinds of edit made, all four unless set (a trial of one kind at a time)
+set kinds {sram_feeds far_feeds gates ports}
+if {[info exists ::env(ECO_EDITS)]} {
+  set kinds $::env(ECO_EDITS)
+}
 set sram_buffers {}
 foreach inst [$block getInsts] {
   if {[string match sram_clock_buffer_* [$inst getName]]} {
     lappend sram_buffers $inst
   }
 }
-foreach buffer $sram_buffers {
+foreach buffer [expr {"sram_feeds" in $kinds ? $sram_buffers : {}}] {
   set pin [sram_pin $buffer]
   lassign [read_capture $pin] latest worst
   set clock [rise_arrival [sta_pin $pin]]
@@ -53,7 +59,7 @@ foreach buffer $sram_buffers {
   set head [branch_head [$buffer findITerm A]]
   set feed [$head getNet]
   set delay [expr {$clock - [rise_arrival [sta_pin [$feed getFirstOutput]]]}]
-  set best [choose_feed $head $buffer [expr {$latest - 0.3}] $delay [expr {1000 * $micron}]]
+  set best [choose_feed $head $buffer [expr {$latest - 0.4}] $delay [expr {1000 * $micron}]]
   if {$best eq "" || [lindex $best 1] eq $feed} {
     continue
   }
@@ -65,26 +71,27 @@ foreach buffer $sram_buffers {
 # Far SRAM feeds
 # An SRAM clock buffer fed from a tree net whose driver stands over 300 um away slowed that net's
 # edges at every flip-flop on it (0.26 ns at tt against 150 ps). The long wire gets a clock buffer of
-# its own beside the driver, and takes with it the antenna diodes nearer the SRAM end.
-set feed_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+# its own, a twin of the net's driver fed from the same net as the driver, so that the SRAM's clock
+# keeps its arrival; it takes with it the antenna diodes nearer the SRAM end.
 set feeds 0
-foreach buffer $sram_buffers {
+foreach buffer [expr {"far_feeds" in $kinds ? $sram_buffers : {}}] {
   set head [branch_head [$buffer findITerm A]]
   set net [$head getNet]
   set driver [[$net getFirstOutput] getInst]
-  if {[distance $driver $buffer] <= 300 * $micron || [string match sram_clock_feed_* [$driver getName]]} {
+  if {[distance $driver $buffer] <= 300 * $micron || [string match sram_clock_feed_* [$driver getName]]
+      || ![tree_buffer $driver]} {
     continue
   }
   set name sram_clock_feed_$feeds
   incr feeds
-  set feed [odb::dbInst_create $block $feed_master $name]
+  set feed [odb::dbInst_create $block [$driver getMaster] $name]
   lassign [$driver getLocation] x y
   $feed setLocation $x $y
   $feed setPlacementStatus PLACED
   set long [odb::dbNet_create $block ${name}_net]
   $long setSigType CLOCK
   [$feed findITerm X] connect $long
-  rewire [$feed findITerm A] $net
+  rewire [$feed findITerm A] [[$driver findITerm A] getNet]
   rewire $head $long
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -92,13 +99,13 @@ foreach buffer $sram_buffers {
       rewire $iterm $long
     }
   }
-  utl::info FLW 942 [format "%s drives the feed of %s from %s, %.0f um away" $name [$buffer getName] \
-    [$net getName] [expr {double([distance $driver $buffer]) / $micron}]]
+  utl::info FLW 942 [format "%s, beside %s, drives the feed of %s, %.0f um away" $name [$driver getName] \
+    [$buffer getName] [expr {double([distance $driver $buffer]) / $micron}]]
 }
 
 # Clock gates against the port registers
 # Sign-off holds every register at a port within 0.5 ns of the port registers' mean clock arrival
-# at the slow corner. A gate whose port registers arrive more than 0.4 ns off that mean is moved
+# at the slow corner. A gate whose port registers arrive more than 0.45 ns off that mean is moved
 # toward it by whole stages of its delay chain (the clock buffers that the tree builder put in
 # front of it; a clkbuf_16 stage takes 0.28 ns at the slow corner): an early branch gets more
 # stages, a late one loses some. Arrivals after the edit are known once the nets are routed and
@@ -153,13 +160,13 @@ proc delay_chain {gate} {
 }
 set stage_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set stages 0
-foreach gate [$block getInsts] {
+foreach gate [expr {"gates" in $kinds ? [$block getInsts] : {}}] {
   if {![clock_gate $gate]} {
     continue
   }
   set branch [port_sinks [clock_sinks [[$gate findITerm GCLK] getNet] 1]]
   set arrival [mean_arrival $branch]
-  if {$arrival eq "" || abs($port_mean - $arrival) <= 0.4} {
+  if {$arrival eq "" || abs($port_mean - $arrival) <= 0.45} {
     continue
   }
   set chain [delay_chain $gate]
@@ -230,7 +237,7 @@ proc port_location {bterm} {
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 5 * $::micron)}]
   return [list $x $y]
 }
-foreach bterm [$block getBTerms] {
+foreach bterm [expr {"ports" in $kinds ? [$block getBTerms] : {}}] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} {
     continue
@@ -281,9 +288,11 @@ foreach bterm [$block getBTerms] {
   }
   utl::info FLW 944 "$name buffers port [$bterm getName]"
 }
-report_slack "after the clock and port edits"
-# ECO_PLAN_ONLY stops a trial here, before any repair, placement or routing
+# ECO_PLAN_ONLY stops a trial here, before any repair, placement or routing, with timing on
+# placement parasitics throughout, to compare the edits with one another and with none.
 if {[info exists ::env(ECO_PLAN_ONLY)]} {
+  estimate_parasitics -placement
+  report_slack "after the edits ($kinds), placement parasitics"
   report_checks -path_delay max -corner slow -group_path_count 3 -endpoint_path_count 1
   report_checks -path_delay min -corner fast -group_path_count 3 -endpoint_path_count 1
   exit
