@@ -160,6 +160,7 @@ proc delay_chain {gate} {
 }
 set stage_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set stages 0
+set moved_gates {}
 foreach gate [expr {"gates" in $kinds ? [$block getInsts] : {}}] {
   if {![clock_gate $gate]} {
     continue
@@ -220,6 +221,7 @@ foreach gate [expr {"gates" in $kinds ? [$block getInsts] : {}}] {
       [$gate getName] [llength $branch] $arrival]
     continue
   }
+  lappend moved_gates $gate
   utl::info FLW 937 [format "%s: %d port registers at %.3f ns, %+d delay stages of %.3f ns, predicted %.3f ns" \
     [$gate getName] [llength $branch] $arrival $count $stage [expr {$arrival + $count * $stage}]]
 }
@@ -293,6 +295,11 @@ foreach bterm [expr {"ports" in $kinds ? [$block getBTerms] : {}}] {
 if {[info exists ::env(ECO_PLAN_ONLY)]} {
   estimate_parasitics -placement
   report_slack "after the edits ($kinds), placement parasitics"
+  foreach gate $moved_gates {
+    set branch [port_sinks [clock_sinks [[$gate findITerm GCLK] getNet] 1]]
+    utl::info FLW 949 [format "%s: port registers at %.3f ns on placement parasitics, mean %.3f ns" \
+      [$gate getName] [mean_arrival $branch] [mean_arrival $clk_port_sinks]]
+  }
   report_checks -path_delay max -corner slow -group_path_count 3 -endpoint_path_count 1
   report_checks -path_delay min -corner fast -group_path_count 3 -endpoint_path_count 1
   exit

@@ -1,0 +1,84 @@
+ECO on the routed database
+==========================
+
+The ECO stage (``make eco``, flow/eco.tcl with flow/eco_edits.tcl and flow/eco_repair.tcl) starts
+from the routed database of variant ``base`` and writes variant ``eco``. Every trial below started
+from the routed database of run ``base`` (commit 0d18d23, RTL of 20974dd), with the slow and fast
+SPEF that the kit's maximum and minimum extraction rules gave for it: setup -0.133 ns (TNS
+-0.28 ns) at ss, hold -0.004 ns at ff, as the stage's own timing reads them. SRAM timing rests on
+typical-only models, so every figure here is an estimate.
+
+What the edits are for
+----------------------
+
+Sign-off of run ``base`` left four misses that a change of cells or wiring on the routed block
+can reach:
+
+- clock slew of 260 ps at tt on 22 flip-flops. Each of them sits on a tree net that also feeds an
+  SRAM clock buffer 600 to 950 um away, chosen after the tree for its arrival. The long wire slows
+  the edge at every flip-flop on the net (0.40 ns at ss on ``clknet_leaf_90_clk_regs``).
+- port skew of 0.891 ns at ss: the 56 track-word registers behind the track gate arrive about
+  0.9 ns ahead of the port registers' mean, and the 41 registers of the fourth beat of frame
+  input 4 about 0.6 ns after it. The tree builder put two clkbuf_16 delay buffers ahead of the
+  track gate, so the gate levelling after the tree, which looks only at gates fed straight from
+  the register tree, passed it by.
+- port buffers on 11 test ports (``scan_in[0..7]``, ``scan_out[1]``, ``scan_out[3]``,
+  ``scan_out[7]``), stitched after the flow buffered the ports.
+- the SRAM clock lead of 0.672 ns at ss on port 1 of LR table 3.
+
+The setup miss (-0.135 ns) and the slew and capacitance misses are left to the repair.
+
+Incremental routing
+-------------------
+
+Attempts 1 to 3 of the previous record (First pass to GDS, section ECO on the routed database)
+stopped with DRT-1231 on three reset pins. Two more attempts this time:
+
+- attempt 4: the four kinds of edit, then repair on the extracted parasitics without a hold
+  margin (71 new or resized cells, 146 nets routed again). Detailed routing stopped with DRT-1231
+  on the same three reset pins, ``u_frame_input0/beat0[22]``, ``u_frame_input0/bitmap_hold[71]``
+  and ``u_segment_finder/g_layer[0].priority_flags[13]``, none of them within 3 um of a new cell.
+  Taking up the wires of every net on those three cells and routing again in the same session
+  reached 7,955 violations halfway through the first iteration, and the run was stopped.
+- attempt 5: the edits alone (23 new cells, 46 nets). The same error on the same three pins.
+
+The three pins fail whichever nets are routed again, so the ECO no longer routes incrementally:
+after the edits it takes up every signal wire and routes the whole block again from pin access,
+with the flow's global-route layer adjustments, repair on global-route parasitics, antenna repair
+and detailed routing.
+
+Trials of the edits
+-------------------
+
+``ECO_PLAN_ONLY=1`` stops after the edits and reports timing on placement parasitics for the
+whole block (optimistic by about 0.4 ns against sign-off on run ``base``); ``ECO_EDITS`` picks
+the kinds of edit. Setup WNS at ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edits
+     - Setup WNS
+     - Worst path
+   * - none
+     - +0.240 ns
+     -
+   * - far SRAM feeds, a twin of the driver beside it
+     - +0.424 ns
+     -
+   * - gate delay stages (track +3, frame input 2 beat 2 +1, frame input 4 beat 3 -1)
+     - +0.168 ns
+     -
+   * - SRAM feed of LR table 3 port 1 aimed at a 0.3 ns lead
+     - +0.185 ns
+     -
+   * - all four, with the 0.3 ns lead
+     - -0.057 ns
+     - LR table 3 read into lookup 3's code
+
+A first full reroute (attempt 6) used a clkbuf_8 in series with each far feed, which delayed the
+SRAM clocks by its own delay. At global route, after the edits, setup read -0.984 ns (TNS
+-20.27 ns), and -0.224 ns (TNS -1.84 ns) after repair, with 302 new or resized cells. It was
+stopped, and the far feed now takes a twin of the net's driver fed from the driver's own input,
+which keeps the SRAM's arrival; the SRAM feed aims at a 0.4 ns lead, and a gate moves only when
+its port registers are over 0.45 ns from the mean.
