@@ -1,5 +1,8 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+# the flow's banned cells stay banned: without this, repair took sky130_fd_sc_hd__probec_p_8 as a
+# buffer, whose met5 probe pad left its supply pin off the grid (PSM-0069 in the final report)
+set_dont_use $::env(DONT_USE_CELLS)
 read_db $::env(ECO_SOURCE)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)

@@ -82,3 +82,40 @@ SRAM clocks by its own delay. At global route, after the edits, setup read -0.98
 stopped, and the far feed now takes a twin of the net's driver fed from the driver's own input,
 which keeps the SRAM's arrival; the SRAM feed aims at a 0.4 ns lead, and a gate moves only when
 its port registers are over 0.45 ns from the mean.
+
+Full reroute (attempt 7)
+------------------------
+
+The committed ECO of commit 541e105 ran on seven threads from the routed database of run
+``base``, reading the SPEF that the kit's rules had given for it (97 minutes in all):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - edits
+     - LR table 3 port 1 fed from ``clknet_4_11__leaf_clk_regs``; eight far SRAM feeds (608 to
+       950 um) given a twin of their driver; track gate +3 stages (56 port registers at 3.855 ns,
+       predicted 4.699 ns), frame input 4 beat 3 gate -1 stage (41 at 5.406 ns, predicted
+       4.912 ns), against a port-register mean of 4.789 ns over 1,086 registers; 11 port buffers
+   * - global route after the edits
+     - setup -0.363 ns (TNS -7.34 ns), hold -0.039 ns
+   * - repair on global-route parasitics
+     - 28 slew and 8 capacitance misses: 16 cells resized, 33 buffers; 14 cells upsized for
+       setup; 109 hold buffers; setup -0.010 ns (TNS -0.02 ns), hold 0.000 ns
+   * - antenna repair at global route
+     - 2 nets
+   * - detailed route
+     - 0 violations, 47 minutes; antenna rounds on 66 nets, then 1, then none
+   * - extracted (the stage's own timing)
+     - setup -0.134 ns (TNS -0.23 ns) at ss, hold -0.034 ns at ff
+
+On the extracted database the track-word registers arrive at 4.498 ns (3.855 ns before), the
+fourth beat of frame input 4 at 5.009 ns (5.406 ns), and the output-stage flip-flops that shared
+a net with a far SRAM feed see a 0.173 ns edge at ss (0.405 ns). The worst setup path is now the
+falling-edge read of weight RAM 1 into the register file's read data (-0.13 ns), which crosses
+the block through nine repeaters. Slew stays over 1.5 ns at ss on eight SRAM inputs (worst
+``u_lr_table0/u_macro/addr0[7]``, 2.00 ns) and, just at the limit, on the antenna diodes of one
+net: the repair ran on global-route parasitics, and the antenna rounds after detailed routing
+added diodes that it never saw.
