@@ -186,3 +186,43 @@ One row per run of the flow that decided something. Setup figures are at ss_100C
      - DRT-1231, then 823 violations after 64 iterations
      - not recorded
      - First pass to GDS
+   * - eco 4 and 5
+     - same
+     - ECO edits and repair, incremental detailed route
+     - -0.133 before
+     - -0.28 before
+     - -0.004 before
+     - not run
+     - DRT-1231 on the same three reset pins
+     - not recorded
+     - ECO on the routed database
+   * - eco 6
+     - same
+     - ECO with the block routed again, far feeds in series
+     - -0.224 at global route
+     - -1.84
+     - met at global route
+     - not run
+     - stopped before detailed route
+     - not recorded
+     - ECO on the routed database
+   * - eco 7
+     - same
+     - ECO with the block routed again, to the final report
+     - -0.134 (extracted)
+     - -0.23
+     - -0.034 (extracted)
+     - 0
+     - 0 router violations; final report stopped (PSM-0069, a banned probe cell)
+     - not recorded
+     - ECO on the routed database
+   * - clean base
+     - same
+     - make route, then make signoff, in a clean clone of commit 95d5034 and later
+     - see signoff clean
+     - 
+     - 
+     - 0
+     - 5_route.odb identical to run base (SHA-1 01cdd514)
+     - not recorded
+     - ECO on the routed database

@@ -48,8 +48,8 @@ This runs the function checks (`signoff run signoff/congaree_trg.toml --only loc
 
 | Target | What it does |
 | --- | --- |
-| `make signoff` | flow to GDS with the ECO stage, `signoff run signoff/congaree_trg.toml` in both modes at ss, tt and ff, then the project's own checks on the final database, about four hours on eight threads |
-| `make eco` | repair on the routed database with the kit's extraction, as a variant of its own, then fill and GDS |
+| `make signoff` | flow to GDS, `signoff run signoff/congaree_trg.toml -D variant=base` in both modes at ss, tt and ff, then the project's own checks on the final database; `SIGNOFF_VARIANT=eco` signs off the ECO variant instead, with the ECO stage in front |
+| `make eco` | clock and port edits chosen on the extracted routed database, the block routed again with repair on global-route parasitics, then fill and GDS, as variant `eco` (runs/eco.rst) |
 | `make views` | SPEF and a timing model per corner, each in a session of its own, LEF abstract, netlists, SDC per mode with the port budgets resolved, and GDS, in build/views |
 | `make check-sram-clock` | SRAM clock pins against the flip-flops capturing their read data, at ss and ff |
 | `make scan-flush` | scan shift through every chain in Icarus |
