@@ -119,3 +119,47 @@ the block through nine repeaters. Slew stays over 1.5 ns at ss on eight SRAM inp
 ``u_lr_table0/u_macro/addr0[7]``, 2.00 ns) and, just at the limit, on the antenna diodes of one
 net: the repair ran on global-route parasitics, and the antenna rounds after detailed routing
 added diodes that it never saw.
+
+The final report of attempt 7 stopped on PSM-0069: the repair had taken
+``sky130_fd_sc_hd__probec_p_8`` as a repeater (``u_lr_lookup2/wire9615``), because the stage
+never applied the flow's list of banned cells, and the probe cell's supply pin was left off the
+grid. The stage now applies that list (commit 2ddd7bc); it has not been run again since.
+
+A partial sign-off on the final database of attempt 7, with the probe cell in it and no GDS
+(``signoff run signoff/congaree_trg.toml -D variant=eco --only slack,clocks,electrical``), judged
+the edits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run ``base``
+     - Attempt 7
+   * - port skew, clk at ss
+     - 0.891 ns, 119 of 1,146 port registers over (fail)
+     - 0.329 ns, none of 962 over (pass)
+   * - clock-pin slew at tt
+     - 259.9 ps on 22 pins (fail)
+     - 266.6 ps on 7 pins, the candidate fields behind their gate (fail)
+   * - port buffers
+     - 11 ports without one (fail)
+     - none (pass)
+   * - slew at ss
+     - 199 pins over 1.5 ns, worst 2.606 ns
+     - 33 pins, worst 2.005 ns (``u_lr_table0/u_macro/addr0[7]``)
+   * - capacitance
+     - 4 pins at ss, one SRAM output at tt and ff
+     - 3 SRAM outputs at ss, 2 at tt and ff (worst ``u_lr_table4/u_macro/dout0[25]``, 39.75 fF
+       for 27.56)
+   * - setup at ss
+     - -0.135 ns, 5 endpoints
+     - -0.134 ns, 2 endpoints (weight RAM 1 read into the register file)
+   * - hold at ff
+     - met
+     - -0.034 ns on 43 endpoints (frame input 1 into the segment finder's drift times)
+
+So the clock and port edits do what they were for, while the repair on global-route parasitics
+leaves hold short at ff and does not move setup: the hold repair had no margin, and sign-off's
+fast corner reads this routing 0.034 ns worse than the global route did. Next for this stage:
+repair hold and slew again on the extracted parasitics after detailed routing, as a second
+scripted step on the routed ECO database.

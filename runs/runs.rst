@@ -218,11 +218,11 @@ One row per run of the flow that decided something. Setup figures are at ss_100C
      - ECO on the routed database
    * - clean base
      - same
-     - make route, then make signoff, in a clean clone of commit 95d5034 and later
-     - see signoff clean
-     - 
-     - 
+     - make route (commit 95d5034), then make signoff (commit 2ddd7bc) in a clean clone
+     - -0.135
+     - -0.286
+     - met
      - 0
-     - 5_route.odb identical to run base (SHA-1 01cdd514)
+     - 0 (deck), LVS clean; 5_route.odb identical to run base
      - not recorded
-     - ECO on the routed database
+     - First pass to GDS

@@ -4,7 +4,7 @@ Congaree-TRG is one slice of a Level-1 trigger ASIC for a drift chamber. It take
 
 ![Routed layout, met2 and met3](runs/routed.png)
 
-The function is given in doc/ (Congaree-TRG specification, Congaree-TRG interface, integration notes, design review, verification). The block is not signed off. The committed flow has been run from synthesis to GDS and the whole sign-off has run on the result (run `base`, runs/full_pass.rst). Its misses stand in signoff/pending, each with its figure. The stages of `make signoff` were run one at a time in one build folder, not yet as one command from a clean checkout. The RTL is frozen at commit 20974dd. The results of run `base` call for no RTL change, because its last setup misses come from drive-1 gates on long wires and antenna diodes, which resizing on the routed database is meant to close, although that ECO stage does not complete yet (runs/full_pass.rst).
+The function is given in doc/ (Congaree-TRG specification, Congaree-TRG interface, integration notes, design review, verification). The block is not signed off. The committed flow has been run from synthesis to GDS and the whole sign-off has run on the result (run `base`, runs/full_pass.rst). In a clean clone, `make route` (commit 95d5034) and then `make signoff` (commit 2ddd7bc, which changed no input of a flow stage) rebuilt the block to GDS, its routed database bit for bit that of run `base`, and ran the whole `signoff run` in both modes and the project's own checks; its misses stand in signoff/pending, each with its figure. The RTL is frozen at commit 20974dd. The results of run `base` call for no RTL change: its last setup misses come from drive-1 gates on long wires and antenna diodes, and its clock misses from the tree. The ECO stage (`make eco`) now takes up every wire after its clock and port edits and routes the block again, since any incremental route on run `base` stops with DRT-1231; its trial fixed port skew and the port buffers but left hold short at ff, and its final report stopped on a banned cell that the stage now excludes (runs/eco.rst). So `make signoff` signs off variant `base`.
 
 ## Targets and results
 
@@ -21,7 +21,7 @@ Figures come from run `base` (flow of commit 0d18d23, RTL of commit 20974dd) unl
 | Routing layers | signals met1 to met4, grid on met4 and met5 | 0 routing violations, met5 free of signals | `signoff run`, check routing |
 | DRC and LVS | no violation, every pin and port on its net | 0 DRC violations, LVS clean with the SRAMs as black boxes | `signoff run --only drc,lvs` on the GDS with fill |
 | Static IR drop | 3% per rail, 5 mW per SRAM | 0.05% on VDD, 0.04% on VSS (estimate) | `signoff run`, check ir |
-| Clock skew at the ports | 0.5 ns at most | 0.891 ns (track-word registers) | `signoff run`, check clocks |
+| Clock skew at the ports | 0.5 ns at most | 0.891 ns (track-word registers); 0.329 ns in the ECO trial | `signoff run`, check clocks; runs/eco.rst |
 | Coverage | 90% of lines and branches | passed | `signoff run`, check coverage |
 | Mutants | 85% of 30, 70% of 20 in control logic | passed (two survivors argued in the verification summary) | `signoff run`, check mutants |
 | Scan chains | eight, chain 7 on `reg_clk` alone | 833, 833, 833, 832, 833, 833, 832 and 88 flip-flops, each shifted through on the final database | `make scan-flush` |
@@ -57,7 +57,7 @@ This runs the function checks (`signoff run signoff/congaree_trg.toml --only loc
 | `make rc-fit` | per-layer RC for met1 to met4 fitted to this block's extraction, and the 200-path comparison at global route |
 | `make stage-margins` | setup WNS after placement, clock tree and global route against sign-off's |
 
-Each own check has a target ending in `-fails` that runs it on a bad input from tests/cases/, where it must fail. The ECO stage does not complete yet (signoff/pending), so the sign-off figures above are those of the routed database without it.
+Each own check has a target ending in `-fails` that runs it on a bad input from tests/cases/, where it must fail. The sign-off figures above are those of variant `base`, without the ECO stage (signoff/pending, runs/eco.rst).
 
 ## Layout
 
