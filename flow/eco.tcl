@@ -1,9 +1,9 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-# the flow's banned cells stay banned: without this, repair took sky130_fd_sc_hd__probec_p_8 as a
+read_db $::env(ECO_SOURCE)
+# the flow's banned cells stay banned (set once the database is read, since it names library cells of a linked design): without this, repair took sky130_fd_sc_hd__probec_p_8 as a
 # buffer, whose met5 probe pad left its supply pin off the grid (PSM-0069 in the final report)
 set_dont_use $::env(DONT_USE_CELLS)
-read_db $::env(ECO_SOURCE)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
@@ -186,8 +186,9 @@ proc downstream {iterm} {
 }
 
 # the register tree net within reach whose arrival at the driver's output, plus the branch's own
-# delay, comes closest to the target; among those within 20 ps, the nearest. Nets below the head
-# and the delay chains ahead of gates are left out.
+# delay, comes closest to the target; among those within 20 ps, the nearest. Nets below the head,
+# the delay chains ahead of gates and nets more than 50 ps ahead of the target are left out, the
+# last so that no port leads its capture flip-flops by over 0.45 ns.
 proc choose_feed {head inst target delay reach} {
   set best ""
   set below [downstream $head]
@@ -202,6 +203,9 @@ proc choose_feed {head inst target delay reach} {
     }
     set arrival [rise_arrival [sta_pin $driver]]
     if {$arrival eq ""} {
+      continue
+    }
+    if {$arrival + $delay < $target - 0.05} {
       continue
     }
     set miss [expr {abs($arrival + $delay - $target)}]

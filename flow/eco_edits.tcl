@@ -1,8 +1,9 @@
 # SRAM clock feeds
 # A port is fed again when it leads the latest flip-flop capturing its read data by more than
-# 0.45 ns at the slow corner (the kit's SRAM model allows 0.5 ns), or when its read paths miss
-# setup by more than 0.15 ns. The new feed aims at a lead of 0.4 ns, since every 0.1 ns less lead
-# is taken from the read paths.
+# 0.45 ns at the slow corner (the kit's SRAM model allows 0.5 ns), or when the paths through its
+# read data have less than 0.1 ns of setup slack while it leads by less than 0.3 ns. The new feed
+# aims at a lead of 0.4 ns, since every 0.1 ns less lead is taken from the read paths. A port whose
+# address and data inputs would keep less than 0.3 ns of setup slack is left alone.
 proc sram_pin {buffer} {
   foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
     if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
@@ -14,14 +15,24 @@ proc sram_pin {buffer} {
 
 proc read_capture {sram_pin} {
   set port [string index [[$sram_pin getMTerm] getName] end]
-  set outputs [get_pins "[[$sram_pin getInst] getName]/dout$port*"]
-  set latest ""
+  set name [[$sram_pin getInst] getName]
+  set outputs [get_pins "$name/dout$port*"]
   set worst ""
-  foreach endpoint [get_fanout -from $outputs -endpoints_only -flat] {
-    set slack [get_property $endpoint slack_max]
+  foreach pin $outputs {
+    set slack [get_property $pin slack_max]
     if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
       set worst $slack
     }
+  }
+  set inputs ""
+  foreach pin [get_pins -quiet "$name/addr$port* $name/din$port* $name/csb$port $name/web$port $name/wmask$port*"] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && ($inputs eq "" || $slack < $inputs)} {
+      set inputs $slack
+    }
+  }
+  set latest ""
+  foreach endpoint [get_fanout -from $outputs -endpoints_only -flat] {
     foreach pin [get_pins -of_objects [$endpoint instance]] {
       if {[get_property $pin is_register_clock]} {
         set arrival [rise_arrival $pin]
@@ -31,11 +42,11 @@ proc read_capture {sram_pin} {
       }
     }
   }
-  return [list $latest $worst]
+  return [list $latest $worst $inputs]
 }
 
-# ECO_EDITS lists the kinds of edit made, all four unless set (a trial of one kind at a time)
-set kinds {sram_feeds far_feeds gates ports}
+# ECO_EDITS lists the kinds of edit made, all five unless set (a trial of one kind at a time)
+set kinds {sram_feeds far_feeds gates ports far_sinks}
 if {[info exists ::env(ECO_EDITS)]} {
   set kinds $::env(ECO_EDITS)
 }
@@ -47,13 +58,19 @@ foreach inst [$block getInsts] {
 }
 foreach buffer [expr {"sram_feeds" in $kinds ? $sram_buffers : {}}] {
   set pin [sram_pin $buffer]
-  lassign [read_capture $pin] latest worst
+  lassign [read_capture $pin] latest worst inputs
   set clock [rise_arrival [sta_pin $pin]]
   if {$latest eq "" || $clock eq ""} {
     utl::error FLW 941 "no clock arrival at [[$pin getInst] getName]/[[$pin getMTerm] getName] or its capture flip-flops"
   }
   set lead [expr {$latest - $clock}]
-  if {$lead <= 0.45 && $worst >= -0.15} {
+  if {$lead <= 0.45 && ($worst eq "" || $worst >= 0.1 || $lead >= 0.3)} {
+    continue
+  }
+  set advance [expr {0.4 - $lead}]
+  if {$advance > 0 && $inputs ne "" && $inputs - $advance < 0.3} {
+    utl::warn FLW 945 [format "%s/%s (lead %.3f ns, read slack %.3f ns) kept: its inputs have %.3f ns of setup slack" \
+      [[$pin getInst] getName] [[$pin getMTerm] getName] $lead $worst $inputs]
     continue
   }
   set head [branch_head [$buffer findITerm A]]
@@ -64,8 +81,9 @@ foreach buffer [expr {"sram_feeds" in $kinds ? $sram_buffers : {}}] {
     continue
   }
   rewire $head [lindex $best 1]
-  utl::info FLW 936 [format "%s/%s (lead %.3f ns, worst read slack %.3f ns) fed from %s instead of %s" \
-    [[$pin getInst] getName] [[$pin getMTerm] getName] $lead $worst [[lindex $best 1] getName] [$feed getName]]
+  utl::info FLW 936 [format "%s/%s (lead %.3f ns, read slack %.3f ns, input slack %.3f ns) fed from %s instead of %s, lead %.3f ns predicted" \
+    [[$pin getInst] getName] [[$pin getMTerm] getName] $lead $worst $inputs [[lindex $best 1] getName] [$feed getName] \
+    [expr {0.4 - [lindex $best 3]}]]
 }
 
 # Far SRAM feeds
@@ -289,6 +307,70 @@ foreach bterm [expr {"ports" in $kinds ? [$block getBTerms] : {}}] {
     dict set rewired [$net getName] 1
   }
   utl::info FLW 944 "$name buffers port [$bterm getName]"
+}
+# Far flip-flops on a clock net
+# On the ECO's first full reroute (attempt 7), candidate_fields[12] and [13] hung on a leaf net
+# whose driver stood 870 um away, with the other four flip-flops of that net beside the driver; their
+# clock edge took 266.6 ps at tt against 150. A tree net whose flip-flops stand over 500 um from its
+# driver gets a twin of the driver beside those flip-flops, fed from the driver's own input net, so
+# that the long wire is on the tree's upper level, ahead of a buffer, and the far flip-flops keep
+# about their arrival; it takes with it the antenna diodes nearer the far flip-flops.
+set twins 0
+set tree_nets {}
+foreach net [expr {"far_sinks" in $kinds ? [$block getNets] : {}}] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
+    lappend tree_nets $net
+  }
+}
+foreach net $tree_nets {
+  set output [$net getFirstOutput]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set driver [$output getInst]
+  if {![tree_buffer $driver] || [regexp {^sram_clock_|delaybuf_} [$driver getName]]} {
+    continue
+  }
+  set far {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [$iterm isClocked] && ![clock_gate $inst]
+        && [[$inst getMaster] getType] ne "BLOCK" && [distance $driver $inst] > 500 * $micron} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set sx 0
+  set sy 0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  set cx [expr {$sx / [llength $far]}]
+  set cy [expr {$sy / [llength $far]}]
+  set name clock_twin_$twins
+  incr twins
+  set twin [odb::dbInst_create $block [$driver getMaster] $name]
+  $twin setLocation $cx $cy
+  $twin setPlacementStatus PLACED
+  set near [odb::dbNet_create $block ${name}_net]
+  $near setSigType CLOCK
+  [$twin findITerm X] connect $near
+  rewire [$twin findITerm A] [[$driver findITerm A] getNet]
+  foreach iterm $far {
+    rewire $iterm $near
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[diode $inst] && [distance $inst $twin] < [distance $inst $driver]} {
+      rewire $iterm $near
+    }
+  }
+  utl::info FLW 948 [format "%s, a twin of %s, drives %d flip-flops of %s over 500 um from it" \
+    $name [$driver getName] [llength $far] [$net getName]]
 }
 # ECO_PLAN_ONLY stops a trial here, before any repair, placement or routing, with timing on
 # placement parasitics throughout, to compare the edits with one another and with none.
