@@ -38,7 +38,7 @@ Testbench runs
      - enable at each beat phase in traffic, disable swept across the candidate's pipeline
    * - ``core_reset``
      - minitrack
-     - ``rst_n`` in traffic and under ``reg_ack``, requests pending across it, an access in the first cycle after it
+     - ``rst_n`` in traffic and under ``reg_ack``, requests pending across it, an access in the first cycle after it, a STATUS read that meets it while a candidate is fitted
    * - ``bus_reset``
      - minitrack
      - ``reg_rst_n`` in traffic, during register and table writes, under ``reg_ack``, an access in the first cycle after it
@@ -74,7 +74,9 @@ The figures come from ``signoff run signoff/congaree_trg.toml --only lock,design
    * - latency
      - 49 cycles
 
-Two mutants survive. A missing reset of the fitter's accumulate flag can show only after a reset pulse shorter than one ``clk`` period in test mode, and then only in STATUS.idle for one cycle. A bit of SL0's new-segment flags set during a clear can move only the address of an unselected table port. Neither can be reached through the ports as the specification defines them, so no test was added.
+Two mutants survived that run. One drops the reset of the fitter's accumulate flag. When ``rst_n`` arrives while a candidate is being fitted, the flag stays high until the next ``clk`` edge, so STATUS.idle is still 0 in that cycle although the rest of STATUS has cleared. The ``core_reset`` run therefore sets the access error, starts a candidate and reads STATUS with ``rst_n`` asserted 6 to 17 ``clk`` cycles after the request, in twelve trials. Every read must return the value from before the reset (0x2) or the one under it (0x1). The other mutant sets bit 12 of the new-segment flags of SL0 at every clear. The flags are loaded again at E1 of the next accepted frame, and the lookups and the seed choice read them only in t2, so the bit can move nothing but the address of port 0 of LR table 0 while that port is deselected. No input sequence shows it at the ports, and no test was added for it.
+
+The run in ``build/signoff/mutant_tests`` (``signoff run signoff/congaree_trg.toml --only design,bench,mutants``) drew the same 30 mutants with the same numbers. It caught 29 of them, and all 20 of the control-logic draw. Mutant 8 (``u_fitter.accumulate_valid is never reset``) now fails ``test=core_reset``. Mutant 30, the SL0 flag bit, is the only survivor. All twelve runs passed in that run with 13.5 s of simulation, of which ``core_reset`` took 0.6 s.
 
 Own checks
 ----------

@@ -1669,6 +1669,32 @@ module congaree_trg_tb;
     end
     check_known("table and weight words after rst_n sweeps");
 
+    // rst_n during a STATUS read while a candidate is fitted
+    // the read sees STATUS either before rst_n (error set, not idle) or under it (idle alone), never a mix
+    for (int offset = 6; offset < 18; offset++) begin
+      read_reg(16'h000E, data);
+      enable();
+      case_base = cycle + 16;
+      place_frames(case_base, 0, frame_count - 1);
+      wait_cycle(beat3_at(case_base, completing) + 8);
+      fork
+        begin
+          read_reg(Status, data);
+          check(data === 32'h2 || data === 32'h1,
+                $sformatf("STATUS read with rst_n %0d cycles after the request, during a fit, returned %08h, expected 00000002 or 00000001",
+                          offset, data));
+        end
+        begin
+          wait (reg_req === 1'b1);
+          clk_ticks(offset);
+          rst_n = 1'b0;
+          clk_ticks(6);
+          rst_n = 1'b1;
+        end
+      join
+    end
+    expect_reg(Status, 32'h1, "STATUS after the resets during a fit");
+
     // the slice still works
     load_alt_select();
     zero_counters(presets);

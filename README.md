@@ -23,7 +23,7 @@ Figures come from run `base` (flow of commit 0d18d23, RTL of commit 20974dd) unl
 | Static IR drop | 3% per rail, 5 mW per SRAM | 0.05% on VDD, 0.04% on VSS (estimate) | `signoff run`, check ir |
 | Clock skew at the ports | 0.5 ns at most | 0.891 ns (track-word registers); 0.329 ns in the ECO trial | `signoff run`, check clocks; runs/eco.rst |
 | Coverage | 90% of lines and branches | passed | `signoff run`, check coverage |
-| Mutants | 85% of 30, 70% of 20 in control logic | passed (two survivors argued in the verification summary) | `signoff run`, check mutants |
+| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30 and 20 of 20 caught; the survivor, a flag bit set during a clear that reaches no output, is argued in the verification summary | `signoff run`, check mutants |
 | Scan chains | eight, chain 7 on `reg_clk` alone | 833, 833, 833, 832, 833, 833, 832 and 88 flip-flops, each shifted through on the final database | `make scan-flush` |
 | SRAM clock lead | at most 0.5 ns at ss and ff | 0.672 ns at ss on port 1 of LR table 3 (fails), 0.195 ns at ff | `make check-sram-clock` on the final database |
 | RC correlation | 200 worst setup paths within 5% at global route | 183 within 5%, worst +9.05% | `make rc-fit` |
