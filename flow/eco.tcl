@@ -224,6 +224,29 @@ remove_fillers
 source $::env(FLOW_DIR)/eco_edits.tcl
 source $::env(FLOW_DIR)/tie_padding.tcl
 
+# no edit may leave a load without a driver
+set driverless {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driven 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driven 1
+    } elseif {[$iterm isInputSignal] && ![diode [$iterm getInst]]} {
+      incr loads
+    }
+  }
+  if {!$driven && $loads} {
+    lappend driverless [$net getName]
+  }
+}
+if {[llength $driverless]} {
+  utl::error FLW 946 "[llength $driverless] nets without a driver after the edits: [lrange $driverless 0 9]"
+}
+
 # Cells that kept their master and place are locked while the new and resized ones are legalized,
 # so that only those move, with two free sites on either side.
 proc legalize {} {

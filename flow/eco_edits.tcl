@@ -214,25 +214,34 @@ foreach gate [expr {"gates" in $kinds ? [$block getInsts] : {}}] {
     }
     rewire $head $feed
   } elseif {$count < 0 && [llength $chain] > 0} {
+    # The gate alone skips its lowest stages, since a stage higher up can feed other branches as
+    # well: removing one that did left 478 flip-flops of frame input 2 without a clock (attempt 8).
+    # A skipped buffer that then drives nothing is removed, with the antenna diodes on its output.
     set count [expr {max($count, -[llength $chain])}]
-    set feed [[[lindex $chain 0] findITerm A] getNet]
-    set kept [lrange $chain [expr {-$count}] end]
-    set head [expr {[llength $kept] ? [[lindex $kept 0] findITerm A] : [$gate findITerm CLK]}]
-    set emptied {}
-    foreach inst [lrange $chain 0 [expr {-$count - 1}]] {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-          lappend emptied [$iterm getNet]
+    set skipped [lrange $chain end-[expr {-$count - 1}] end]
+    rewire [$gate findITerm CLK] [[[lindex $skipped 0] findITerm A] getNet]
+    foreach inst [lreverse $skipped] {
+      set output [[$inst findITerm X] getNet]
+      set loads {}
+      set diodes {}
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          if {[diode [$iterm getInst]]} {
+            lappend diodes [$iterm getInst]
+          } else {
+            lappend loads $iterm
+          }
         }
       }
-      odb::dbInst_destroy $inst
-    }
-    rewire $head $feed
-    foreach net $emptied {
-      if {$net ne $feed && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        dict unset rewired [$net getName]
-        odb::dbNet_destroy $net
+      if {[llength $loads] || [llength [$output getBTerms]]} {
+        break
       }
+      foreach diode_inst $diodes {
+        odb::dbInst_destroy $diode_inst
+      }
+      odb::dbInst_destroy $inst
+      dict unset rewired [$output getName]
+      odb::dbNet_destroy $output
     }
   } else {
     utl::warn FLW 947 [format "%s: %d port registers at %.3f ns, and no delay stage to take away" \
