@@ -247,18 +247,15 @@ if {[llength $driverless]} {
   utl::error FLW 946 "[llength $driverless] nets without a driver after the edits: [lrange $driverless 0 9]"
 }
 
-# Cells that kept their master and place are locked while the new and resized ones are legalized,
-# so that only those move, with two free sites on either side.
+# New and resized cells get two free sites on either side, and every cell may move to make room,
+# since every signal wire is routed again below. With the unchanged cells locked (attempt 9), a
+# buffer that repair put at the pin of weight RAM 0 found no free site nearby and landed so far away
+# that the macro's output saw 0.13 pF, and the read path missed setup by 0.75 ns.
 proc legalize {} {
-  set locked {}
   set placed {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {[dict exists $::before $name] && [lindex [dict get $::before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    } elseif {![dict exists $::before $name] || [lindex [dict get $::before $name] 0] ne [[$inst getMaster] getName]} {
+    if {![dict exists $::before $name] || [lindex [dict get $::before $name] 0] ne [[$inst getMaster] getName]} {
       lappend placed $name
     }
   }
@@ -266,9 +263,6 @@ proc legalize {} {
     set_placement_padding -instances [get_cells -quiet $placed] -left 2 -right 2
     detailed_placement
     set_placement_padding -instances [get_cells -quiet $placed] -left 0 -right 0
-  }
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
   }
   utl::info FLW 938 "[llength $placed] new or resized cells legalized"
 }

@@ -112,21 +112,21 @@ Placement and the tree are optimistic, because setup is lost after them to anten
 Rebuild in a clean clone
 ------------------------
 
-A clean clone ran ``make route`` at commit 95d5034 on eight threads (synthesis 2 min, floorplan
-1 min, placement 15 min, clock tree 10 min, global route 14 min, detailed route 97 min, run side
-by side with ECO trials), and then, after a pull to commit 2ddd7bc, which changed no input of a
-flow stage, ``make signoff`` (variant ``base``): fill, final report and GDS, the whole
-``signoff run`` in both modes at ss, tt and ff, and the project's own checks. The routed database
-was bit for bit that of run ``base`` (SHA-1 of 5_route.odb 01cdd514...), and every figure came out
-as in run ``base``. An excerpt of the output is in runs/signoff_clean.txt:
+A fresh clone of commit 8117bbd ran ``make signoff`` once, on eight threads, with an empty build
+folder (22:48 to 02:01 UTC, 192 minutes): synthesis 2 minutes, floorplan 2, placement 14, clock
+tree 8, global route 11, detailed route 86, fill, final report and GDS 8, the whole
+``signoff run`` in both modes at ss, tt and ff 44, and the project's own checks 16. ECO runs on
+seven threads shared the machine for most of that time. The routed database was bit for bit that
+of run ``base`` (SHA-1 of 5_route.odb 01cdd514...), and every figure came out as in run ``base``.
+An excerpt of the output is in runs/signoff_clean.txt:
 
 - sign-off: SIGNOFF OPEN, 26 checks passed, open slack (-0.135 ns), clocks (port skew 0.891 ns,
   clock slew 259.9 ps on 22 pins) and electrical (slew on 199 pins, capacitance, 11 port
-  buffers); DRC (0, 35 minutes) and LVS passed on the GDS with fill.
+  buffers); DRC (0 violations) and LVS passed on the GDS with fill.
 - own checks: views written; floorplan check, scan flush (8 chains) and four-state check
   passed; the SRAM clock check failed at ss (LR table 3 port 1, 0.672 ns), the RC fit gave 183
   of 200 paths within 5%, and stage margins failed at placement and clock tree; the failing
   inputs of the RC fit and of the stage margins failed as they must.
 
-So ``make signoff`` ran from a clean clone to GDS and a full report, but as two make commands
-with a pull between them, not one invocation on a fresh checkout.
+An earlier rebuild (``make route`` at commit 95d5034, then ``make signoff`` at commit 2ddd7bc
+after a pull) gave the same database and the same report.
