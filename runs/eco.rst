@@ -163,3 +163,59 @@ leaves hold short at ff and does not move setup: the hold repair had no margin, 
 fast corner reads this routing 0.034 ns worse than the global route did. Next for this stage:
 repair hold and slew again on the extracted parasitics after detailed routing, as a second
 scripted step on the routed ECO database.
+
+Attempts 8 and 9
+----------------
+
+Attempt 7 left setup and hold short once extracted, slew and capacitance over on SRAM pins, and
+two candidate-field flip-flops with a slow clock edge. The stage gained, in commit 80a0962:
+
+- repair margins of 20% for slew and capacitance, 0.15 ns for setup and 0.05 ns for hold, to
+  cover what extraction read worse than the global route in attempt 7;
+- SRAM feeds judged on the slack of the paths through each port's read data, so that a port whose
+  read paths have under 0.1 ns and which trails its capture flip-flops is fed earlier, aiming at a
+  lead of 0.4 ns and never predicted above 0.45 ns (weight RAM 1 port 0, from a lead of -0.529 ns
+  to a predicted 0.169 ns);
+- far flip-flops on a clock net: a tree net whose flip-flops stand over 500 um from its driver
+  gets a twin of the driver beside them (two candidate-field flip-flops, 870 um from their leaf
+  buffer);
+- the banned cells applied once the database is read.
+
+Attempt 8 (seven threads, 95 minutes to GDS) reached 0 router violations and read setup
++0.425 ns at ss and hold +0.016 ns at ff on its own extraction. Its sign-off (build/signoff/eco,
+since replaced) failed far more than run ``base`` did:
+
+.. code-block:: text
+
+   FAIL  constrained  14 of 19 items passed
+           fail registers: 478 registers are clocked in no mode: u_frame_input2/beat0[0]$_DFF_PN0_/CLK, ...
+   FAIL  structure    6 of 7 items passed
+           fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": clkbuf_leaf_12_clk.A
+   FAIL  gatesim      13 of 24 items passed
+   SIGNOFF FAIL congaree_trg (not signed off): 18 passed; failed: gatesim, equiv, rtl, structure,
+     crossings, power, ir, slack, constrained, record; open: clocks, electrical
+
+The gate edit that takes a delay stage away from a late branch (frame input 4, beat 3) removed
+the top buffer of that gate's delay chain, and that buffer also fed the leaf buffer of frame input
+2's registers. The same edit ran in attempt 7, whose partial sign-off judged only slack, clocks
+and electrical, so its figures (port skew 0.329 ns among them) were taken with those 478
+registers unclocked. The edit now bypasses the gate's own lowest stages only and removes a
+skipped buffer once it drives nothing, and the stage stops with FLW-0946 on any net left without
+a driver (commit ee5715f). Apart from the unclocked registers, attempt 8 left clock slew of
+238.8 ps at tt on two register-file flip-flops and 46.65 fF on ``u_lr_table4/u_macro/dout0[25]``.
+
+Attempt 9 ran with that fix and was stopped at global route: after repair, one path missed setup
+by 0.752 ns (TNS -0.75 ns), against -0.008 ns after the edits. The repair had left 0.13 pF on
+``u_weight_ram0/u_macro/dout0[12]``, so the macro took 1.22 ns to drive its read data, which then
+crossed the block through 20 repeaters into the register file:
+
+.. code-block:: text
+
+     1    0.13    0.07    1.22   11.57 v u_weight_ram0/u_macro/dout0[12] (sky130_sram_2kbyte_1rw1r_32x512_8)
+     1    0.02    0.11    0.31   11.89 v wire9639/X (sky130_fd_sc_hd__buf_2)
+   ...
+                                 -0.75   slack (VIOLATED)
+
+Legalization moved no cell more than 23.4 um, so the load sat where the repair had put it. The
+repair step now puts a buf_8 at the pin of any SRAM output whose net spans over 150 um, and the
+legalization lets every cell move, since every wire is routed again anyway (commit accb272).

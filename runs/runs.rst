@@ -213,7 +213,7 @@ One row per run of the flow that decided something. Setup figures are at ss_100C
      - -0.23
      - -0.034 (extracted)
      - 0
-     - 0 router violations; final report stopped (PSM-0069, a banned probe cell)
+     - 0 router violations; final report stopped (PSM-0069, a banned probe cell); 478 registers left without a clock by the gate edit, found in eco 8
      - not recorded
      - ECO on the routed database
    * - clean base
@@ -226,3 +226,33 @@ One row per run of the flow that decided something. Setup figures are at ss_100C
      - 0 (deck), LVS clean; 5_route.odb identical to run base
      - not recorded
      - First pass to GDS
+   * - fresh base
+     - same
+     - one make signoff on a fresh clone of commit 8117bbd, 192 minutes
+     - -0.135
+     - -0.286
+     - met
+     - 0
+     - 0 (deck), LVS clean; 5_route.odb identical to run base
+     - not recorded
+     - First pass to GDS
+   * - eco 8
+     - same
+     - ECO with margins, SRAM read-slack feed and clock twins, to sign-off
+     - +0.425 (extracted)
+     - 0.00
+     - +0.016 (extracted)
+     - 0
+     - 0 router violations; sign-off failed, 478 registers without a clock
+     - not recorded
+     - ECO on the routed database
+   * - eco 9
+     - same
+     - ECO with the gate edit fixed, stopped at global route
+     - -0.752 at global route
+     - -0.75
+     - met at global route
+     - not run
+     - stopped before detailed route
+     - not recorded
+     - ECO on the routed database

@@ -2,9 +2,9 @@ include = "signoff/congaree_trg.limits.toml"
 patience = 4
 design = "design.json"
 
-# the routed database after the ECO stage (make eco) is the one signed off
+# the flow's own routed database (make final); -D variant=eco takes the ECO stage's (make eco)
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/flow/results/sky130hd/congaree_trg/base/1_2_yosys.v"

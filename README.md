@@ -4,7 +4,7 @@ Congaree-TRG is one slice of a Level-1 trigger ASIC for a drift chamber. It take
 
 ![Routed layout, met2 and met3](runs/routed.png)
 
-The function is given in doc/ (Congaree-TRG specification, Congaree-TRG interface, integration notes, design review, verification). The block is not signed off. The committed flow has been run from synthesis to GDS and the whole sign-off has run on the result (run `base`, runs/full_pass.rst). In a clean clone, `make route` (commit 95d5034) and then `make signoff` (commit 2ddd7bc, which changed no input of a flow stage) rebuilt the block to GDS, its routed database bit for bit that of run `base`, and ran the whole `signoff run` in both modes and the project's own checks; its misses stand in signoff/pending, each with its figure. The RTL is frozen at commit 20974dd. The results of run `base` call for no RTL change: its last setup misses come from drive-1 gates on long wires and antenna diodes, and its clock misses from the tree. The ECO stage (`make eco`) now takes up every wire after its clock and port edits and routes the block again, since any incremental route on run `base` stops with DRT-1231; its trial fixed port skew and the port buffers but left hold short at ff, and its final report stopped on a banned cell that the stage now excludes (runs/eco.rst). So `make signoff` signs off variant `base`.
+The function is given in doc/ (Congaree-TRG specification, Congaree-TRG interface, integration notes, design review, verification). The block is not signed off. One `make signoff` on a fresh clone of commit 8117bbd, with an empty build folder, rebuilt the block from the RTL to GDS in 192 minutes, its routed database bit for bit that of run `base`, and ran the whole `signoff run` in both modes and the project's own checks (runs/full_pass.rst, section Rebuild in a clean clone); its misses stand in signoff/pending, each with its figure. The RTL is frozen at commit 20974dd. The results of run `base` call for no RTL change: its last setup misses come from drive-1 gates on long wires and antenna diodes, and its clock misses from the tree. The ECO stage (`make eco`) takes up every wire after its clock and port edits and routes the block again, since any incremental route on run `base` stops with DRT-1231. Its attempts so far have not given a better block than run `base` (runs/eco.rst), so `make signoff` signs off variant `base`.
 
 ## Targets and results
 
@@ -21,7 +21,7 @@ Figures come from run `base` (flow of commit 0d18d23, RTL of commit 20974dd) unl
 | Routing layers | signals met1 to met4, grid on met4 and met5 | 0 routing violations, met5 free of signals | `signoff run`, check routing |
 | DRC and LVS | no violation, every pin and port on its net | 0 DRC violations, LVS clean with the SRAMs as black boxes | `signoff run --only drc,lvs` on the GDS with fill |
 | Static IR drop | 3% per rail, 5 mW per SRAM | 0.05% on VDD, 0.04% on VSS (estimate) | `signoff run`, check ir |
-| Clock skew at the ports | 0.5 ns at most | 0.891 ns (track-word registers); 0.329 ns in the ECO trial | `signoff run`, check clocks; runs/eco.rst |
+| Clock skew at the ports | 0.5 ns at most | 0.891 ns (track-word registers) | `signoff run`, check clocks |
 | Coverage | 90% of lines and branches | passed | `signoff run`, check coverage |
 | Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30 and 20 of 20 caught; the survivor, a flag bit set during a clear that reaches no output, is argued in the verification summary | `signoff run`, check mutants |
 | Scan chains | eight, chain 7 on `reg_clk` alone | 833, 833, 833, 832, 833, 833, 832 and 88 flip-flops, each shifted through on the final database | `make scan-flush` |
