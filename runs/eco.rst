@@ -219,3 +219,27 @@ crossed the block through 20 repeaters into the register file:
 Legalization moved no cell more than 23.4 um, so the load sat where the repair had put it. The
 repair step now puts a buf_8 at the pin of any SRAM output whose net spans over 150 um, and the
 legalization lets every cell move, since every wire is routed again anyway (commit accb272).
+
+Attempt 10
+----------
+
+Attempt 10 ran the stage of commit accb272 on seven threads. No SRAM output met the new 150 um
+rule, and after repair the same read path of weight RAM 0 missed setup by 0.786 ns at global
+route. A run of the same stage on four threads, stopped after global routing
+(``ECO_STOP_AT_GLOBAL_ROUTE``), gave the same figure, and its database shows the cause. The net
+``fetch_rdata[12]`` leaves the macro's top edge at (1196, 532) um, and every load on it stands
+within 55 um, at (1232 to 1241, 544 to 548) um. The global route takes it east on met3 to
+x = 1525 um and back west on met1, about 600 um in all:
+
+.. code-block:: text
+
+   Net fetch_rdata[12]
+    Wire capacitance: 0.135-0.135
+    Number of loads: 10
+   guide met3 1193700 531300 1524900 538200
+   guide met1 1235100 538200 1421400 545100
+
+So the rule on the span of the pins cannot see it. The nine loads besides the first repeater are
+antenna diodes, most of them added for that long route. The edge of weight RAM 0 needs a closer
+look at global route (layer adjustments over the halo, or the read data routed as critical nets),
+and the repair step a rule on the global-route capacitance of macro outputs.
