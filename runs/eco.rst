@@ -240,6 +240,52 @@ x = 1525 um and back west on met1, about 600 um in all:
    guide met1 1235100 538200 1421400 545100
 
 So the rule on the span of the pins cannot see it. The nine loads besides the first repeater are
-antenna diodes, most of them added for that long route. The edge of weight RAM 0 needs a closer
-look at global route (layer adjustments over the halo, or the read data routed as critical nets),
-and the repair step a rule on the global-route capacitance of macro outputs.
+antenna diodes, most of them added for that long route.
+
+The detailed router did not follow that detour. Attempt 10 reached 0 router violations and, on
+its own extraction, setup -0.036 ns (TNS -0.04 ns) at ss and hold +0.030 ns at ff; fill and GDS
+followed (97 minutes in all, on seven threads). Sign-off of variant ``eco`` on it (``signoff run
+signoff/congaree_trg.toml -D variant=eco``, in build/signoff/eco) against run ``base``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run ``base``
+     - Attempt 10
+   * - setup at ss
+     - -0.135 ns, 5 endpoints
+     - -0.036 ns, 1 endpoint (``u_weight_ram0/u_macro/dout0[12]`` to ``u_register_file/core_rdata[12]``)
+   * - hold at ff
+     - met
+     - met, +0.050 ns
+   * - port skew, clk at ss
+     - 0.891 ns (fail)
+     - 0.411 ns, none of 1,146 port registers over (pass)
+   * - clock-pin slew at tt
+     - 259.9 ps on 22 pins
+     - 241.8 ps on 2 pins (``u_register_file/core_rdata[31]`` and one more)
+   * - slew at ss
+     - 199 pins, worst 2.606 ns
+     - 2 pins, ``u_weight_ram1/u_macro/din0[0]`` 1.521 ns and ``u_weight_ram0/u_macro/din0[0]`` 1.506 ns
+   * - capacitance
+     - 4 pins at ss, one SRAM output at tt and ff
+     - none over (pass)
+   * - port buffers
+     - 11 ports without one
+     - none (pass)
+   * - structure, constrained, gatesim, equiv
+     - pass
+     - pass
+   * - SRAM clock check (``make check-sram-clock``)
+     - LR table 3 port 1 leads by 0.672 ns at ss (fail)
+     - LR table 0 port 1 leads by 0.501 ns at ss (fail by 1 ps); LR table 3 port 1 0.120 ns, weight RAM 1 0.331 ns
+   * - scan flush on the final database
+     - pass
+     - pass, 8 chains
+
+The one setup miss is the read path whose global route detoured, so the edge of weight RAM 0 needs
+a closer look at global route (layer adjustments over the halo, or the read data routed as
+critical nets), and the repair step a rule on the global-route capacitance of macro outputs. The
+feed of LR table 0 port 1 must keep a margin under 0.5 ns, and the two SRAM data inputs and the
+two register-file clock pins need their drivers sized up.

@@ -256,3 +256,13 @@ One row per run of the flow that decided something. Setup figures are at ss_100C
      - stopped before detailed route
      - not recorded
      - ECO on the routed database
+   * - eco 10
+     - same
+     - ECO with full legalization, to GDS and sign-off of variant eco
+     - -0.036 (sign-off)
+     - -0.036
+     - +0.050 (sign-off)
+     - 0
+     - 0 router violations; open: slack, clocks (slew on 2 pins), electrical (slew on 2 pins)
+     - not recorded
+     - ECO on the routed database

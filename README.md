@@ -4,7 +4,7 @@ Congaree-TRG is one slice of a Level-1 trigger ASIC for a drift chamber. It take
 
 ![Routed layout, met2 and met3](runs/routed.png)
 
-The function is given in doc/ (Congaree-TRG specification, Congaree-TRG interface, integration notes, design review, verification). The block is not signed off. One `make signoff` on a fresh clone of commit 8117bbd, with an empty build folder, rebuilt the block from the RTL to GDS in 192 minutes, its routed database bit for bit that of run `base`, and ran the whole `signoff run` in both modes and the project's own checks (runs/full_pass.rst, section Rebuild in a clean clone); its misses stand in signoff/pending, each with its figure. The RTL is frozen at commit 20974dd. The results of run `base` call for no RTL change: its last setup misses come from drive-1 gates on long wires and antenna diodes, and its clock misses from the tree. The ECO stage (`make eco`) takes up every wire after its clock and port edits and routes the block again, since any incremental route on run `base` stops with DRT-1231. Its attempts so far have not given a better block than run `base` (runs/eco.rst), so `make signoff` signs off variant `base`.
+The function is given in doc/ (Congaree-TRG specification, Congaree-TRG interface, integration notes, design review, verification). The block is not signed off. One `make signoff` on a fresh clone of commit 8117bbd, with an empty build folder, rebuilt the block from the RTL to GDS in 192 minutes, its routed database bit for bit that of run `base`, and ran the whole `signoff run` in both modes and the project's own checks (runs/full_pass.rst, section Rebuild in a clean clone); its misses stand in signoff/pending, each with its figure. The RTL is frozen at commit 20974dd. The results of run `base` call for no RTL change: its last setup misses come from drive-1 gates on long wires and antenna diodes, and its clock misses from the tree. The ECO stage (`make eco`) takes up every wire after its clock and port edits and routes the block again, since any incremental route on run `base` stops with DRT-1231. Its attempt 10 (commit accb272) gave a better block than run `base`: sign-off of variant `eco` left setup -0.036 ns on one endpoint, clock slew of 241.8 ps on two pins and slew of 1.521 ns on two SRAM inputs, and met port skew (0.411 ns), hold, capacitance and the port buffers (runs/eco.rst). `make signoff` still signs off variant `base`, the one rebuilt from a fresh clone in a single run; `make signoff SIGNOFF_VARIANT=eco` adds the ECO stage.
 
 ## Targets and results
 
@@ -74,4 +74,4 @@ Each own check has a target ending in `-fails` that runs it on a bad input from 
 
 ## Open items
 
-Open items with their figures stand in signoff/pending and tb/pending.
+Open items with their figures stand in signoff/pending.
