@@ -245,7 +245,7 @@ antenna diodes, most of them added for that long route.
 The detailed router did not follow that detour. Attempt 10 reached 0 router violations and, on
 its own extraction, setup -0.036 ns (TNS -0.04 ns) at ss and hold +0.030 ns at ff; fill and GDS
 followed (97 minutes in all, on seven threads). Sign-off of variant ``eco`` on it (``signoff run
-signoff/congaree_trg.toml -D variant=eco``, in build/signoff/eco) against run ``base``:
+signoff/congaree_trg.toml -D variant=eco``; excerpt in runs/signoff_eco.txt) against run ``base``:
 
 .. list-table::
    :header-rows: 1
@@ -274,9 +274,15 @@ signoff/congaree_trg.toml -D variant=eco``, in build/signoff/eco) against run ``
    * - port buffers
      - 11 ports without one
      - none (pass)
-   * - structure, constrained, gatesim, equiv
+   * - structure, constrained, gatesim, equiv, rtl, mutants, ir
      - pass
      - pass
+   * - DRC and LVS on the GDS with fill
+     - pass
+     - pass
+   * - verdict
+     - SIGNOFF OPEN, 26 passed
+     - SIGNOFF OPEN, 27 passed (lock compared as well); open slack, clocks, electrical
    * - SRAM clock check (``make check-sram-clock``)
      - LR table 3 port 1 leads by 0.672 ns at ss (fail)
      - LR table 0 port 1 leads by 0.501 ns at ss (fail by 1 ps); LR table 3 port 1 0.120 ns, weight RAM 1 0.331 ns
