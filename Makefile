@@ -102,24 +102,41 @@ eco: route
 	fi
 
 # hand-off views of the final database: SPEF and a timing model for each corner, each in a session
-# of its own, and the abstract, netlists, constraints and GDS
+# of its own, and the abstract, netlists, constraints and GDS; then every view is read back by the
+# tool that uses it
 VIEW_DIR := build/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_ODB ?= $(SIGNOFF_RESULTS)/6_final.odb
 VIEW_GDS ?= $(SIGNOFF_RESULTS)/6_final.gds
+VIEW_THREADS ?= 4
+VIEW_READ = python3 flow/read_views.py --platform $(FLOW_BUILD)/platform/sky130hd --jobs $(VIEW_THREADS)
 
-.PHONY: views
+.PHONY: views views-read views-fails
 views:
 	mkdir -p $(VIEW_DIR)
+	rm -f $(VIEW_DIR)/congaree_trg*
 	for view in $(addprefix func/,$(VIEW_CORNERS)) shift/tt_025C_1v80; do \
 	  mode=$${view%/*}; corner=$${view#*/}; \
 	  VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_SDC=constraints/$$mode.sdc VIEW_DIR=$(VIEW_DIR) \
 	    VIEW_ODB=$(VIEW_ODB) PLATFORM_DIR=$(FLOW_BUILD)/platform/sky130hd \
-	    openroad -exit -no_splash -threads $(FLOW_CORES) flow/write_views.tcl > $(VIEW_DIR)/$${mode}_$$corner.log 2>&1 \
+	    openroad -exit -no_splash -threads $(VIEW_THREADS) flow/write_views.tcl > $(VIEW_DIR)/$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEW_DIR)/$${mode}_$$corner.log; exit 1; }; \
 	done
 	cp $(VIEW_GDS) $(VIEW_DIR)/congaree_trg.gds
 	ls -l $(VIEW_DIR)
+	$(MAKE) --no-print-directory views-read
+
+views-read:
+	$(VIEW_READ) --views $(VIEW_DIR) --logs $(VIEW_DIR)/read
+
+# the read-back must reject a copy of the views with the ss parasitics cut in half and the ff
+# timing model left out, and pass the twelve others
+views-fails:
+	python3 tests/cases/views_damaged.py --views $(VIEW_DIR) --out $(VIEW_DIR)/damaged
+	! $(VIEW_READ) --views $(VIEW_DIR)/damaged --logs $(VIEW_DIR)/damaged/read | tee $(VIEW_DIR)/damaged/read.txt
+	grep -qx "VIEW FAIL congaree_trg_ff_n40C_1v95.lib missing" $(VIEW_DIR)/damaged/read.txt
+	grep -q "^VIEW FAIL congaree_trg_ss_100C_1v60.spef " $(VIEW_DIR)/damaged/read.txt
+	test $$(grep -c "^VIEW PASS " $(VIEW_DIR)/damaged/read.txt) -eq 12
 
 # SRAM clock lead over the flip-flops capturing the read data, one corner a session
 SRAM_CLOCK_ODB ?= $(SIGNOFF_RESULTS)/6_final.odb
@@ -212,9 +229,9 @@ signoff: $(SIGNOFF_STAGE_$(SIGNOFF_VARIANT))
 SIGNOFF_CONFIG := signoff/congaree_trg.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-function ci-place ci-early ci-floorplan four-state four-state-fails
+.PHONY: ci ci-function ci-place ci-early ci-floorplan four-state four-state-fails four-state-netlist-fails
 
-ci: ci-function ci-early ci-floorplan four-state four-state-fails scan-flush scan-flush-fails
+ci: ci-function ci-early ci-floorplan four-state four-state-fails four-state-netlist-fails scan-flush scan-flush-fails
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
@@ -230,14 +247,19 @@ ci-early: ci-place
 ci-floorplan: ci-place
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-fails PLACED_ODB=$(FLOW_RESULTS)/3_place.odb
 
-# four-state reset check in Icarus: no output unknown after reset, on the RTL and the synthesized
-# netlist; the check must fail when the resets never act
+# four-state reset check in Icarus: no output or control state unknown after reset, on the RTL and
+# the synthesized netlist; the check must fail on both when the resets never act
 four-state:
 	tests/four_state/run.sh
 	tests/four_state/run.sh $(FLOW_RESULTS)/1_2_yosys.v
 
 four-state-fails:
 	! tests/four_state/run.sh +skip_reset
+	grep -E "^FOUR-STATE FAIL: [1-9][0-9]* of" build/four_state/rtl_skip_reset/reset.log
+
+four-state-netlist-fails:
+	! tests/four_state/run.sh $(FLOW_RESULTS)/1_2_yosys.v +skip_reset
+	grep -E "^FOUR-STATE FAIL: [1-9][0-9]* of" build/four_state/1_2_yosys_skip_reset/reset.log
 
 # scan shift in Icarus through every chain of the placed database, or of SCAN_ODB (4_cts.odb,
 # 6_final.odb), and a copy with chains 2 and 5 crossed on which the flush must fail
@@ -255,3 +277,17 @@ scan-flush-fails:
 	! tests/scan/run.sh build/scan/crossed_chains.odb $(FLOW_REPORTS)/scan_chains.txt
 	grep -q "^2 .*FAIL (scan_out\[2\] follows scan_in\[5\])" build/scan/crossed_chains/shift.log
 	grep -q "^5 .*FAIL (scan_out\[5\] follows scan_in\[2\])" build/scan/crossed_chains/shift.log
+
+# driver check: the routed database passes, and the same design with the output of one buffer
+# disconnected must stop with FLW-0946
+
+DRIVEN_ODB ?= $(FLOW_RESULTS)/5_route.odb
+
+.PHONY: check-driven-fails
+
+check-driven-fails:
+	@mkdir -p build/check_driven
+	! DRIVEN_ODB=$(DRIVEN_ODB) openroad -exit -no_splash -no_init -threads 4 tests/cases/driverless_buffer.tcl \
+	  > build/check_driven/driverless_buffer.log 2>&1
+	grep "^\[INFO FLW-0944\] every net with a load has a driver" build/check_driven/driverless_buffer.log
+	grep "^\[ERROR FLW-0946\] 1 nets without a driver: " build/check_driven/driverless_buffer.log

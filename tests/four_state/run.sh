@@ -1,18 +1,30 @@
 #!/usr/bin/env bash
-# four-state reset check in Icarus on the RTL, or on a netlist given as the first argument
+# four-state reset check in Icarus on the RTL, or on a netlist given as the first argument; plusargs
+# such as +skip_reset go to the simulator
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 kit=$PDK_ROOT/sky130A/libs.ref
-out=build/four_state
-mkdir -p "$out"
 
-if [ $# -gt 0 ] && [ "$1" != "+skip_reset" ]; then
+if [ $# -gt 0 ] && [ "${1#+}" = "$1" ]; then
   design=("$1")
+  run=$(basename "$1" .v)
   shift
 else
   design=($(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+  run=rtl
 fi
+for plusarg in "$@"; do
+  run=${run}_${plusarg#+}
+done
+
+# every run in a folder of its own, so that runs in parallel keep their logs apart
+out=build/four_state/$run
+rm -rf "$out"
+mkdir -p "$out"
+for file in "${design[@]}"; do
+  [ -f "$file" ] || { echo "FOUR-STATE FAIL: no file $file"; exit 1; }
+done
 
 # Icarus rejects the kit's SRAM models, which use the memory before declaring it: run-time copies
 # declare it first
