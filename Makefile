@@ -8,7 +8,7 @@ export FLOW_HOME PDK_ROOT
 
 FLOW_CONFIG := $(CURDIR)/flow/config.mk
 FLOW_BUILD := build/flow
-FLOW_CORES ?= 8
+FLOW_CORES ?= 7
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) NUM_CORES=$(FLOW_CORES)
 FLOW_RESULTS := $(FLOW_BUILD)/results/sky130hd/congaree_trg/base
 FLOW_REPORTS := $(FLOW_BUILD)/reports/sky130hd/congaree_trg/base
@@ -22,7 +22,7 @@ STAGE_INPUTS_floorplan := flow/floorplan_size.tcl flow/floorplan.tcl flow/scan_r
 STAGE_INPUTS_macro_place := flow/macro_place.tcl flow/regions.tcl
 STAGE_INPUTS_place := flow/scan_stitch.tcl
 STAGE_INPUTS_detail_place := flow/tie_padding.tcl
-STAGE_INPUTS_cts := flow/pre_cts.tcl flow/post_cts.tcl flow/tie_padding.tcl constraints/func.sdc
+STAGE_INPUTS_cts := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_edits.tcl flow/tie_padding.tcl constraints/func.sdc
 STAGE_INPUTS_grt := flow/pre_global_route.tcl flow/post_global_route.tcl flow/tie_padding.tcl
 STAGE_INPUTS_finish := $(FLOW_BUILD)/platform/sky130hd/fill.json
 STAGE_SECTION_synth := design|synthesis
@@ -80,14 +80,14 @@ route: flow-stamps
 final: flow-stamps
 	$(ORFS) final
 
-# repair on the routed database as a variant of its own (flow/eco.tcl): clock and port edits
-# chosen on its extraction (flow/eco_edits.tcl), legalized, the block routed again with the flow's
-# settings and repaired on the way (flow/eco_repair.tcl); then fill, reports and GDS. A stamp of the
-# scripts and the routed database lets a rerun skip the stage when neither changed.
+# repair on the routed database (flow/eco.tcl), written as results eco: SRAM clock feeds and
+# repair on the extracted parasitics, only the changed nets routed again, then fill, reports and
+# GDS. A stamp of the scripts and the routed database lets a rerun skip the stage when neither
+# changed.
 ECO_VARIANT := eco
 ECO_RESULTS := $(FLOW_BUILD)/results/sky130hd/congaree_trg/$(ECO_VARIANT)
-ECO_INPUTS := flow/eco.tcl flow/eco_edits.tcl flow/eco_repair.tcl flow/extract_corners.tcl flow/tie_padding.tcl \
-	flow/pre_global_route.tcl flow/post_global_route.tcl constraints/func.sdc flow/config.mk
+ECO_INPUTS := flow/eco.tcl flow/eco_edits.tcl flow/check_driven.tcl flow/extract_corners.tcl flow/tie_padding.tcl \
+	constraints/func.sdc flow/config.mk
 eco: route
 	@mkdir -p $(ECO_RESULTS) $(FLOW_STAMPS)
 	@sha256sum $(ECO_INPUTS) $(FLOW_RESULTS)/5_route.odb > $(FLOW_STAMPS)/eco.new
@@ -178,13 +178,9 @@ check-floorplan-fails:
 place-timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl TIMING_STAGE=3_place
 
-# The variant signed off: base, the flow as it stands, or eco, with the ECO stage on top
-# (make signoff SIGNOFF_VARIANT=eco).
-SIGNOFF_VARIANT ?= base
-SIGNOFF_RESULTS = $(FLOW_BUILD)/results/sky130hd/congaree_trg/$(SIGNOFF_VARIANT)
-SIGNOFF_STAGE_base := final
-SIGNOFF_STAGE_eco := eco
-SIGNOFF_OUT = build/signoff/$(SIGNOFF_VARIANT)
+# the database signed off: the flow's own, with the repair on the routed database
+SIGNOFF_RESULTS = $(ECO_RESULTS)
+SIGNOFF_OUT = build/signoff/congaree_trg
 
 # per-layer resistance and capacitance fitted to this block's extraction, and the global-route
 # estimate of the 200 worst setup paths against their extracted delay, within 5%
@@ -215,10 +211,10 @@ stage-margins-fails:
 # own checks on the final database, which all run even when one of them fails
 
 .PHONY: signoff
-signoff: $(SIGNOFF_STAGE_$(SIGNOFF_VARIANT))
+signoff: eco
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
-	for check in views check-sram-clock check-floorplan scan-flush four-state rc-fit rc-fit-fails stage-margins stage-margins-fails; do \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	for check in views check-sram-clock check-floorplan scan-flush four-state four-state-fails four-state-netlist-fails check-driven-fails rc-fit rc-fit-fails stage-margins stage-margins-fails; do \
 	  $(MAKE) --no-print-directory $$check SCAN_ODB=$(SIGNOFF_RESULTS)/6_final.odb || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status

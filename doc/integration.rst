@@ -3,7 +3,7 @@ Congaree-TRG integration notes
 
 ``congaree_trg`` is a flat hard block of 2,339.48 × 1,799.60 um on sky130hd with seven SRAM macros inside. It is placed in the trigger ASIC four times, once per slice. Its function, ports and registers are given in the Congaree-TRG specification and the Congaree-TRG interface manual. These notes give what the chip needs to place, supply, clock, load and test it.
 
-The flow has been run to GDS and through the whole sign-off (run ``base``), and the block is not signed off: its open items stand in signoff/pending. Every figure below that names a run comes from that run, and figures that involve the SRAM macros are estimates, since their models are typical-only.
+The flow has been run to GDS and through the whole sign-off (run ``base``), and the block is not signed off. Its open items stand in signoff/pending. Every table below names the run that its figures come from, so that it can be renewed from the final database. Figures that involve the SRAM macros are estimates, because the macros have typical-only models.
 
 Hand-off views
 --------------
@@ -18,9 +18,9 @@ Hand-off views
    * - GDS
      - full layout with the standard cells and the seven SRAM macros merged in
    * - LEF
-     - abstract with the outline, the signal pins, the VDD and VSS pins on met4 and met5, and obstructions on every layer that the block uses
+     - abstract with the outline, the signal pins, the VDD and VSS pins on met4 and met5, and obstructions over the whole outline on every layer from the wells to met5
    * - Liberty
-     - timing model in the ``func`` mode, one per corner: ss, 1.60 V, 100 C (slow), tt, 1.80 V, 25 C (typical) and ff, 1.95 V, -40 C (fast)
+     - timing model in the ``func`` mode, one per corner: ss, 1.60 V, 100 C (slow), tt, 1.80 V, 25 C (typical) and ff, 1.95 V, -40 C (fast), with the clock insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin
    * - netlist
      - Verilog of the routed block, with the scan chains stitched, with and without supply pins
    * - SPEF
@@ -28,75 +28,144 @@ Hand-off views
    * - SDC
      - ``func`` at each corner and ``shift`` at tt
 
-The parent cannot route across the block. Met1 to met4 carry its signals, and met5 carries its supply grid over the whole area.
+Placement and keep-outs
+-----------------------
+
+The origin of the block is its lower-left corner. The parent places no cell and routes no wire over the outline, on any layer. Met1 to met4 carry the signals of the block, and met5 carries its supply grid across the whole width. The abstract therefore obstructs the outline on every layer, and the only connections are the signal pins and the supply strap ends on the die edge. The routing of the parent reaches the west and east pins on met3 and the south pins on met2, from outside the edge. The north edge has no signal pin.
 
 Pins
 ----
 
-The origin of the block is its lower-left corner. Signal pins lie on the die edge.
+Signal pins lie on the die edge. Each west and east pin is 1.0 × 0.3 um on met3, and each south pin is 0.28 × 1.0 um on met2. Coordinates are pin centres.
 
-.. list-table:: Pin edges (placement stage)
+.. list-table:: Pin edges (run ``base``, final database)
    :header-rows: 1
 
    * - Edge
      - Layer
-     - Pins
+     - Order
      - Span
+     - Pitch
    * - west
      - met3
-     - ``hit0_valid`` and ``hit0_data`` at the north to ``hit4_valid`` and ``hit4_data`` at the south, 325 pins
-     - y = 550.46 to 1,268.54 um
+     - ``hit0_valid``, ``hit0_data[0]`` to ``[63]``, then ``hit1`` to ``hit4`` in the same way, from the north
+     - y = 1,268.54 to 550.46 um, 325 pins
+     - 2.04 um within a stream, 16.32 um between streams
    * - east
      - met3
-     - ``track_valid`` and ``track_word``, 65 pins
-     - y = 844.22 to 974.78 um
+     - ``track_valid``, ``track_word[0]`` to ``[63]``, from the north
+     - y = 974.78 to 844.22 um, 65 pins
+     - 2.04 um
    * - south
      - met2
-     - register port, clocks, resets, test and scan pins, 105 pins
-     - x = 503.47 to 889.41 um
+     - ``scan_in[0]`` to ``[7]``, ``test_mode``, ``scan_en``, ``reg_req``, ``reg_write``, ``reg_addr[0]`` to ``[15]``, ``reg_wdata[0]`` to ``[31]``, ``reg_clk``, ``reg_rst_n``, ``clk``, ``rst_n``, ``reg_ack``, ``reg_rdata[0]`` to ``[31]``, ``scan_out[0]`` to ``[7]``, from the west
+     - x = 503.47 to 889.41 um, 105 pins
+     - 3.68 or 4.14 um, on the met2 tracks
    * - north
      -
      - none
      -
+     -
 
-The order within each edge is given in the specification (Floorplan and clocking). The parent should bring the front-end links to the west edge in super-layer order and take the track word from the east edge, to keep the 5.0 ns and 6.3 ns port budgets.
+.. list-table:: West streams and the clock and reset pins (run ``base``)
+   :header-rows: 1
+
+   * - Pins
+     - Position (um)
+   * - ``hit0_valid`` to ``hit0_data[63]``
+     - y = 1,268.54 to 1,137.98
+   * - ``hit1_valid`` to ``hit1_data[63]``
+     - y = 1,121.66 to 991.10
+   * - ``hit2_valid`` to ``hit2_data[63]``
+     - y = 974.78 to 844.22
+   * - ``hit3_valid`` to ``hit3_data[63]``
+     - y = 827.90 to 697.34
+   * - ``hit4_valid`` to ``hit4_data[63]``
+     - y = 681.02 to 550.46
+   * - ``reg_clk``, ``reg_rst_n``, ``clk``, ``rst_n``
+     - x = 726.11, 729.79, 733.47, 737.61
+
+The parent should bring the front-end links to the west edge in super-layer order and take the track word from the east edge, to keep the port budgets.
 
 Supplies
 --------
 
-The block has one supply pair, VDD and VSS, which also feed the macros. Both are pins on met4 and met5.
+The block has one supply pair, VDD and VSS, which also feeds the macros. The grid has met1 rails, vertical met4 straps and horizontal met5 straps, and both strap layers run to the die edge, where they form the supply pins. VDD and VSS alternate every half pitch.
 
-.. list-table:: Supply straps (placement stage)
+.. list-table:: Supply straps (run ``base``, final database)
    :header-rows: 1
 
    * - Layer
      - Direction
      - Width
      - Pitch
-     - First centres
-     - Ends
+     - Straps per rail
+     - Centres
+     - Pins
    * - met4
      - vertical
      - 1.6 um
      - 27.14 um
-     - VSS at x = 23.69 um, VDD at x = 37.26 um
-     - north and south die edges, except where a macro lies in between
+     - 85
+     - VSS at x = 23.69 + 27.14·k um, VDD at x = 37.26 + 27.14·k um
+     - every strap at the north and south edges
    * - met5
      - horizontal
      - 1.6 um
      - 27.2 um
-     - VSS at y = 24.48 um, VDD at y = 38.08 um
-     - west and east die edges
+     - 65
+     - VSS at y = 24.48 + 27.2·k um, VDD at y = 38.08 + 27.2·k um
+     - every strap at the west and east edges
 
-The parent grid joins the block at its edges, since sky130 has no metal above met5. The met5 straps of the parent should meet the met5 straps of the block at the west and east edges, and its met4 straps can meet the met4 straps at the north and south edges. The block is best placed where the strap pattern of the parent continues that of the block, so that every strap end is met.
+The met4 straps stop short of the macros, so where a macro lies under a strap, its ends at the north and south edges are short pieces over the channels, joined to the rest of the grid through met5. The met5 straps cross the whole block.
+
+Sky130 has no metal above met5, so the parent grid cannot reach the block from above and joins it at its edges. The met5 straps of the parent should meet the met5 strap ends of the block at the west and east edges, on the same centres, and its met4 straps can also meet the met4 strap ends at the north and south edges. The west and east edges carry signal pins on met3 as well, which the supply joint on met5 does not touch. The block is best placed where the strap pattern of the parent continues that of the block, so that every strap end is met.
 
 Static IR drop
 --------------
 
-The specification's limit for the block is a static IR drop of 3% of the supply on each rail, taken with 5 mW for each SRAM macro (35 mW for the seven). The drop is counted from the supply pins of the block. In the chip the drop of the parent grid up to those pins adds to it, so the chip's limit must be shared out between the levels, and the parent grid may use only what is left after the block's 3%. Sign-off's analysis of run ``base``, fed over the 195 met5 pin shapes of each rail, gave 0.047% (0.84 mV) on VDD and 0.04% on VSS at 85.95 mW on the workload, of which 59.13 mW is in the macros (estimates). The block therefore leaves nearly all of the 3% to the parent grid, as long as the parent meets every met5 strap end.
+The specification's limit is a static IR drop of 3% of the supply on each rail, taken with 5 mW for each SRAM macro. The drop of the block is counted from its supply pins. In the chip the drop of the parent grid and the package up to those pins adds to it, so the 3% is shared between the levels, and the parent may use only what the block leaves.
 
-Clocks and resets
------------------
+Sign-off's analysis feeds each rail over its 195 met5 pin shapes. These include shapes along the whole length of every met5 strap, so the straps are held at the supply from end to end, which the parent cannot do when it joins the block at the strap ends. The figure below is therefore the drop inside the block for a parent that holds every met5 strap at the supply. A figure with the block fed at the west and east strap ends only has not been computed, and the parent must allow for the drop along the straps between its joints.
+
+.. list-table:: Static IR drop on the workload at tt (run ``base``, estimates)
+   :header-rows: 1
+
+   * - Rail
+     - Sign-off, met5 straps held along their length
+     - Left to the parent of 3% (54 mV)
+   * - VDD
+     - 0.047% (0.84 mV)
+     - 2.95% (53.2 mV)
+   * - VSS
+     - 0.040% (0.71 mV)
+     - 2.96% (53.3 mV)
+
+Power
+-----
+
+The power comes from sign-off's analysis of the sustained workload of the testbench (run ``workload``, 542 us), with activity annotated on every pin. The activity was recorded without cell delays, so glitch power is left out. The macro figure is the power of the typical-only SRAM views (3.06 mW for each LR table and 4.42 mW for each weight macro) plus the 5 mW for each macro that the specification's IR target takes, so it is an estimate.
+
+.. list-table:: Power on the workload at tt_025C_1v80 (run ``base``, sign-off)
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - SRAM macros (estimate)
+     - 59.13
+   * - clock network
+     - 14.01
+   * - flip-flops and latches
+     - 9.35
+   * - combinational logic
+     - 3.47
+   * - total (estimate)
+     - 85.95, of which 0.08 leakage
+
+The total is a current of 47.7 mA from the 1.8 V supply.
+
+Clocks, resets and modes
+------------------------
 
 .. list-table::
    :header-rows: 1
@@ -111,22 +180,157 @@ Clocks and resets
      - active low, asserted asynchronously and released to the core at the second rising ``clk`` edge after it rises
    * - ``reg_rst_n``
      - active low, held low for at least two ``reg_clk`` periods
+   * - ``test_mode``
+     - 0 in functional operation, 1 for test, static in both
+   * - ``scan_en``
+     - 0 in functional operation and capture, 1 while shifting
 
 Both clocks enter at the middle of the south gap and must run while either reset is asserted. The bus-reset path into the core side of the register port is synchronous, so ``clk`` must run during ``reg_rst_n``. The specification sets no minimum width for ``rst_n``. Its synchronizer holds the core in reset until the second ``clk`` edge after release, so a short pulse still resets the core for at least one full cycle. Each reset can be applied alone, in traffic or between accesses, with the outcome given in the interface manual (Accesses that meet).
 
-The port budgets count from the mean clock arrival at the registers of the block, so the parent must time the block through its Liberty model, which contains the insertion delay of its clock tree. The constraints assume that every input is driven by a ``sky130_fd_sc_hd__buf_4`` or stronger and that every output drives at most 10 fF.
-
 After ``rst_n`` the front end must hold every ``hitN_valid`` low for at least four ``clk`` cycles after the core has left reset, and only then start its links. Seven cycles of valid low after ``rst_n`` rises are always enough, including a release that just misses a clock edge. The five streams must then be beat-aligned.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - Timed by
+   * - functional
+     - 0
+     - 0
+     - ``clk`` 12.578 ns, ``reg_clk`` 50 ns
+     - ``func``
+   * - shift
+     - 1
+     - 1
+     - both 40 ns
+     - ``shift``
+   * - capture
+     - 1
+     - 0
+     - one pulse or more of either clock
+     - ``func``
+
+Clock insertion delay
+---------------------
+
+The port budgets count from the mean clock arrival at the registers of the block, and not from its clock pins. The parent must therefore balance the sinks that exchange data with the block against the block's own insertion delay, which the Liberty views carry as the clock tree path of each clock pin. A parent tool that balances with the timing model does this by itself.
+
+.. list-table:: Clock insertion delay from the clock pin (run ``base``)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival at the registers, sign-off (ns)
+     - Earliest to latest rising arrival, Liberty view (ns)
+   * - ``clk``
+     - ss_100C_1v60
+     - 4.550
+     - 3.657 to 5.152
+   * - ``clk``
+     - tt_025C_1v80
+     - 2.500
+     - 1.998 to 2.832
+   * - ``clk``
+     - ff_n40C_1v95
+     - 1.633
+     - 1.307 to 1.856
+   * - ``reg_clk``
+     - ss_100C_1v60
+     - 1.001
+     - 0.978 to 1.034
+   * - ``reg_clk``
+     - tt_025C_1v80
+     - 0.570
+     - 0.554 to 0.591
+   * - ``reg_clk``
+     - ff_n40C_1v95
+     - 0.388
+     - 0.377 to 0.403
+
+The earliest ``clk`` registers at the ports are the track-word registers, 0.891 ns ahead of the mean at ss, which exceeds the 0.5 ns port skew of the specification (signoff/pending).
+
+Port timing
+-----------
+
+The first table gives the port arcs of the Liberty views, from the clock pin of the block. They include the insertion delay, so an input must arrive at the setup figure before the edge at the clock pin and stay until the hold figure after it. The second table gives the slack of each interface against the specification's budgets, in an OpenSTA session with sign-off's functional constraints and extracted parasitics on the final database. Paths that touch a macro are estimates.
+
+.. list-table:: Port arcs of the Liberty views, worst over each group (run ``base``, ns)
+   :header-rows: 1
+
+   * - Ports
+     - Arc
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``hit*_valid``, ``hit*_data``
+     - setup to ``clk``
+     - 0.666
+     - 0.299
+     - 0.153
+   * - ``hit*_valid``, ``hit*_data``
+     - hold to ``clk``
+     - 3.567
+     - 1.969
+     - 1.302
+   * - ``track_valid``, ``track_word``
+     - ``clk`` to output at 10 fF
+     - 4.971 to 7.094
+     - 2.672 to 3.817
+     - 1.736 to 2.478
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - setup to ``reg_clk``
+     - 0.836
+     - 0.350
+     - 0.191
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - hold to ``reg_clk``
+     - 0.211
+     - 0.170
+     - 0.138
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk`` to output at 10 fF
+     - 2.147 to 2.555
+     - 1.156 to 1.373
+     - 0.760 to 0.905
+
+.. list-table:: Slack against the specification's port budgets (run ``base``, ns)
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside the block
+     - Setup slack ss / tt / ff
+     - Hold slack ss / tt / ff
+   * - ``hit*`` in
+     - 5.0 max, 0.0 min
+     - 1.329 / 4.074 / 5.202
+     - 0.442 / 0.225 / 0.113
+   * - ``track_valid``, ``track_word`` out
+     - 6.3 max, 0.0 min
+     - 2.953 / 4.315 / 4.896
+     - 0.368 / 0.126 / 0.056
+   * - register port in
+     - 20.0 max, 0.0 min
+     - 27.606 / 28.604 / 28.977
+     - 0.619 / 0.279 / 0.152
+   * - register port out
+     - 20.0 max, 0.0 min
+     - 27.981 / 28.767 / 29.070
+     - 1.084 / 0.533 / 0.321
+
+The worst input path at ss runs from ``hit3_valid`` to the frame tick register in the slice control. Every port group meets its budget at every corner. The constraints assume that every input is driven by a ``sky130_fd_sc_hd__buf_4`` or stronger and that every output drives at most 10 fF.
 
 Loading the tables and weights
 ------------------------------
 
-The table and weight macros are not reset and have no defined contents after power-up. They can be written only while the slice is disabled and idle.
+The table and weight macros are not reset and have no defined contents after power-up. They can be written only while the slice is disabled and idle. Every register access takes ten to eleven ``reg_clk`` cycles, so a full load of 2,304 words takes about 1.2 ms at 20 MHz.
 
 1. Start both clocks, assert ``rst_n`` and ``reg_rst_n``, and release them. CONTROL is then 0 and STATUS reads 0x1.
-2. Write ALT_SELECT0 to ALT_SELECT4, the five LR tables (0x1000 + 0x100·k + w) and both weight macros (0x2000 + w and 0x2200 + w).
-3. Read STATUS. Bit 1 must be 0. A 1 means that an access was refused or hit an unmapped address, and it is cleared by writing 1.
-4. Write the counters that are to start from 0.
+2. Write ALT_SELECT0 to ALT_SELECT4, the five LR tables (0x1000 + 0x100·k + w, w = 0 to 255) and both weight macros (0x2000 + w and 0x2200 + w, w = 0 to 511).
+3. Read STATUS. Bit 1 must be 0. A 1 means that an access was refused or hit an unmapped address, and it is cleared by writing 1 to bit 1.
+4. Write 0 to the counters that are to start from 0. The misaligned-frame counter counts while the slice is disabled.
 5. Write 1 to CONTROL. The slice accepts frames from the next frame tick.
 
 To load new contents later, write 0 to CONTROL, wait until STATUS bit 0 reads 1, load, and enable again. ALT_SELECT can also be changed while the slice is enabled.
@@ -134,24 +338,40 @@ To load new contents later, write 0 to CONTROL, wait until STATUS bit 0 reads 1,
 Scan
 ----
 
-``test_mode`` and ``scan_en`` are held at 0 in functional operation. For test, ``test_mode`` is held at 1, which bypasses the reset synchronizers so that the tester drives ``rst_n`` and ``reg_rst_n`` directly. The tester holds both resets high while shifting.
+``test_mode`` is held at 1 for test, which bypasses the reset synchronizers so that the tester drives ``rst_n`` and ``reg_rst_n`` directly. The tester holds both resets high while shifting.
 
-``scan_en`` at 1 selects the scan input of every scan flip-flop, opens every clock gate and holds every SRAM chip select high, so shifting cannot write a table. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
+``scan_en`` at 1 selects the scan input of every scan flip-flop, opens every clock gate and holds every SRAM chip select high, so shifting cannot write a table. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. No chain mixes the two clocks, so they can shift in any phase to each other.
 
-.. list-table:: Scan chains (placement stage)
+.. list-table:: Scan chains (run ``base``, final database)
    :header-rows: 1
 
-   * - Chains
+   * - Chain
      - Clock
      - Flip-flops
-   * - 0 to 6
+   * - 0, 1, 2
      - ``clk``
-     - 832 or 833 each
+     - 833 each
+   * - 3
+     - ``clk``
+     - 832
+   * - 4, 5
+     - ``clk``
+     - 833 each
+   * - 6
+     - ``clk``
+     - 832
    * - 7
      - ``reg_clk``
      - 88
 
-Both clocks shift at 40 ns (25 MHz). The tester may drive ``scan_in`` up to 20 ns after its clock edge and must hold it for 1 ns, and it strobes ``scan_out`` 20 ns before the next edge. Capture is timed in the ``func`` mode. The SRAM macros are not in the chains.
+A pattern is applied as follows.
+
+1. Set ``test_mode`` to 1 and hold ``rst_n`` and ``reg_rst_n`` high.
+2. Set ``scan_en`` to 1 and apply 833 shift cycles on ``clk`` and at least 88 on ``reg_clk``, at 40 ns. The tester may drive ``scan_in`` up to 20 ns after its clock edge and must hold it for 1 ns, and it strobes ``scan_out`` 20 ns before the next edge.
+3. Set ``scan_en`` to 0 and apply the capture pulses.
+4. Set ``scan_en`` to 1 and shift the response out while the next pattern is shifted in.
+
+The SRAM macros are not in the chains. ``make scan-flush`` shifts a pattern through every chain of the final database in simulation.
 
 Estimates
 ---------
@@ -159,5 +379,5 @@ Estimates
 The SRAM macros of the PDK have a typical view only (tt, 1.8 V, 25 C), which stands in at every corner with its delays derated by 10%. The following figures rest on it and are estimates:
 
 - every timing arc through a macro, in the Liberty views and in the block's own timing, including the half-cycle read paths of the lookups and the weight fetches
-- the setup margin of those paths (at the placement stage the worst path of the block is a table read, with 0.289 ns to spare at the slow corner)
+- the setup WNS of the block (-0.135 ns at ss in run ``base``, on a path into an address pin of LR table 1)
 - the power of the macros, and with it the static IR drop of the block

@@ -518,6 +518,8 @@ Outline
 
 Synthesis of the base build at commit 20974dd gave 51,774 standard cells with 375,959.3 um² (52,202 cells and 376,086 um² at commit 695c56c, which gives the same outline) and the seven macros with 1,522,639.7 um² (five of 479.78 × 397.5 um and two of 683.1 × 416.54 um). Their sum of 1,898,599.0 um² at 46% asks for a core of 4,127,389.2 um². With a die height H, the core is (1.3·H - 20) × (H - 20) um, which gives H = 1,799.52 um. The height is rounded up to 0.1 um, so that both sides stay on the 5 nm grid.
 
+The requirements estimate the block at about 37,000 cells. Its planned size, as measured at 16 lanes, is about 52,000 cells (52,202 after synthesis and 52,195 in sign-off's size check, both of run ``base``), under the specification's ceiling of 74,000.
+
 .. list-table:: Outline of the base build (floorplan stage)
    :header-rows: 1
 

@@ -89,7 +89,7 @@ Own checks
      - Seen to fail on
    * - four-state reset, Icarus, RTL and synthesized netlist
      - ``make four-state``
-     - a run in which the resets never act (``make four-state-fails``)
+     - a run in which the resets never act, on the RTL (``make four-state-fails``) and on the synthesized netlist (``make four-state-netlist-fails``)
    * - floorplan and scan targets on the placed database
      - ``make check-floorplan``
      - pins out of super-layer order, met5 opened to signals (``make check-floorplan-fails``)
@@ -108,4 +108,4 @@ Own checks
 
 The scan shift simulation was also run on the final database of run ``base`` and passed on all eight chains (1,521 shift cycles). The SRAM clock check was run on that database too, with the kit's extraction rules, and failed there on port 1 of LR table 3 (a lead of 0.672 ns at ss). On that run the sign-off tool ran the testbench on the synthesized and the final netlist (check gatesim), from three random starts and from all ones, and every run passed.
 
-The four-state run on the netlist also passes when the resets never act, because the PDK's flip-flop models leave the unknown state within a few edges. Only the RTL run is sensitive to a missing reset.
+Both four-state runs fail when the resets never act: every output and the eight control signals checked inside the slice stay unknown (518 of 518 samples on the netlist). An earlier testbench declared the resets low, and Icarus passed that value through the netlist's cell wiring at time 0, which cleared every flip-flop with a reset and hid a missing reset on the netlist. The resets now have no declared value. The bad run skips both resets together, so a reset that is missing in one domain only is not tested, and only the synthesized netlist before scan insertion is run.

@@ -59,6 +59,12 @@ export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# Setup margins by stage, in ns: each stage's estimate less its margin must stay at or below
+# sign-off's WNS and within 0.25 ns of it (make stage-margins). Placement read 0.40 ns and the tree
+# 0.33 ns above sign-off in run base, and global routing 0.07 ns below it; the margins add about
+# 0.1 ns to each. The tree and global routing repair to their margin.
+export STAGE_MARGIN_PLACE = 0.50
+
 # the pins are placed with the floorplan, so the flow skips the placement without pins and the
 # chains are stitched after the timing-driven global placement instead
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
@@ -76,6 +82,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
+export STAGE_MARGIN_CTS = 0.45
 
 # Timing repair after the tree and after global routing keeps the buffers that repair has
 # inserted. Repair after global routing fixed 28 capacitance misses and then took buffers out
@@ -86,6 +93,7 @@ export SKIP_BUFFER_REMOVAL = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
+export STAGE_MARGIN_GRT = 0.10
 
 # finish
 export USE_FILL = 1

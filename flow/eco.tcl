@@ -23,6 +23,7 @@ proc extract_corners {odb stem} {
   }
 }
 file mkdir $::env(RESULTS_DIR)
+
 # ECO_SPEF_STEM names SPEF files already extracted from the same database, for a trial of the edits
 if {[info exists ::env(ECO_SPEF_STEM)]} {
   foreach corner {slow fast} {
@@ -67,9 +68,6 @@ proc tree_buffer {inst} {
 proc clock_gate {inst} {
   return [string match *dlclkp* [[$inst getMaster] getName]]
 }
-proc diode {inst} {
-  return [string match *__diode_* [[$inst getMaster] getName]]
-}
 
 # nets below the root that only tree buffers reach, with no clock gate on the way; the SRAM clock
 # buffers and their feeds are no part of it
@@ -93,31 +91,6 @@ proc register_tree {root} {
   return $found
 }
 
-# flip-flop clock pins below a net, through tree buffers and, with gates set, through clock gates
-proc clock_sinks {root gates} {
-  set sinks {}
-  set nets [list $root]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[tree_buffer $inst] || ($gates && [clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")} {
-        set output [[$inst getFirstOutput] getNet]
-        if {$output ne "NULL"} {
-          lappend nets $output
-        }
-      } elseif {[$iterm isClocked] && ![clock_gate $inst] && [[$inst getMaster] getType] ne "BLOCK"} {
-        lappend sinks $iterm
-      }
-    }
-  }
-  return $sinks
-}
-
 proc sta_pin {iterm} {
   return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -128,22 +101,6 @@ proc rise_arrival {pin} {
     return ""
   }
   return $arrival
-}
-
-proc mean_arrival {iterms} {
-  set sum 0.0
-  set count 0
-  foreach iterm $iterms {
-    set arrival [rise_arrival [sta_pin $iterm]]
-    if {$arrival ne ""} {
-      set sum [expr {$sum + $arrival}]
-      incr count
-    }
-  }
-  if {!$count} {
-    return ""
-  }
-  return [expr {$sum / $count}]
 }
 
 proc distance {a b} {
@@ -217,70 +174,14 @@ proc choose_feed {head inst target delay reach} {
 }
 
 
-# Edits
-# The clock and port edits are chosen on the extracted timing of the routed database
-# (flow/eco_edits.tcl). New cells are then legalized with every unchanged cell locked.
-remove_fillers
+# SRAM clock feeds, chosen again on the extracted timing
 source $::env(FLOW_DIR)/eco_edits.tcl
-source $::env(FLOW_DIR)/tie_padding.tcl
 
-# no edit may leave a load without a driver
-set driverless {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [llength [$net getBTerms]]} {
-    continue
-  }
-  set driven 0
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driven 1
-    } elseif {[$iterm isInputSignal] && ![diode [$iterm getInst]]} {
-      incr loads
-    }
-  }
-  if {!$driven && $loads} {
-    lappend driverless [$net getName]
-  }
-}
-if {[llength $driverless]} {
-  utl::error FLW 946 "[llength $driverless] nets without a driver after the edits: [lrange $driverless 0 9]"
-}
-
-# New and resized cells get two free sites on either side, and every cell may move to make room,
-# since every signal wire is routed again below. With the unchanged cells locked (attempt 9), a
-# buffer that repair put at the pin of weight RAM 0 found no free site nearby and landed so far away
-# that the macro's output saw 0.13 pF, and the read path missed setup by 0.75 ns.
-proc legalize {} {
-  set placed {}
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $::before $name] || [lindex [dict get $::before $name] 0] ne [[$inst getMaster] getName]} {
-      lappend placed $name
-    }
-  }
-  if {[llength $placed]} {
-    set_placement_padding -instances [get_cells -quiet $placed] -left 2 -right 2
-    detailed_placement
-    set_placement_padding -instances [get_cells -quiet $placed] -left 0 -right 0
-  }
-  utl::info FLW 938 "[llength $placed] new or resized cells legalized"
-}
-legalize
-
-# Routing again
-# Detailed routing on the routed database found no access point on three reset pins of cells that
-# no edit had touched (DRT-1231), whichever nets were rerouted. So every signal wire is taken up,
-# and the block is routed again from pin access on, with the flow's settings: global route with
-# its layer adjustments, timing repair on global-route parasitics, antenna repair, detailed route.
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
-  }
-}
-utl::info FLW 935 "$unrouted nets to route again"
+# repair
+# The resizer cannot estimate the nets it changes on top of read parasitics: without an estimate
+# it fell back on wire load models (EST-0027) and saw no setup miss, and with placement estimates
+# it stopped (EST-0104). Repair therefore runs on a global route of the routed block, with margins
+# for the difference from extraction, and only the nets it changes lose their wires.
 set access_args {}
 append_env_var access_args dbProcessNode -db_process_node 1
 append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
@@ -291,25 +192,67 @@ set grt_args {-congestion_iterations 30 -congestion_report_iter_step 5 -verbose}
 if {[info exists ::env(GLOBAL_ROUTE_ARGS)]} {
   set grt_args $::env(GLOBAL_ROUTE_ARGS)
 }
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt {*}$grt_args
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion_full.rpt {*}$grt_args
 estimate_parasitics -global_routing
-report_slack "after the edits, at global route"
-
-# Repair on global-route parasitics (flow/eco_repair.tcl), each step legalized and its nets routed
-# globally again, as the flow does after global route
-source $::env(FLOW_DIR)/eco_repair.tcl
+report_slack "before, at global route"
+remove_fillers
 global_route -start_incremental
-legalize
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion_repair.rpt
-estimate_parasitics -global_routing
-report_slack "after the repair, at global route"
-report_checks -path_delay max -corner slow -group_path_count 2 -fields {slew cap fanout}
-source $::env(FLOW_DIR)/post_global_route.tcl
-if {[info exists ::env(ECO_STOP_AT_GLOBAL_ROUTE)]} {
-  write_db $::env(RESULTS_DIR)/5_eco_grt.odb
-  exit
-}
+repair_design -cap_margin 20 -slew_margin 20 -verbose
+repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+source $::env(FLOW_DIR)/check_driven.tcl
+check_driven
 
+# legalize
+# Only new and resized cells move: the others are locked around the legalization, so that the
+# edit stays small.
+set locked {}
+set placed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend placed $name
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+source $::env(FLOW_DIR)/tie_padding.tcl
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 938 "[llength $placed] new or resized cells legalized"
+
+# nets whose pins were added, resized, moved or rewired lose their wires
+set touched $rewired
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+proc unroute {names} {
+  foreach name $names {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+unroute [dict keys $touched]
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
+utl::info FLW 935 "[dict size $touched] nets to route again"
+
+# detailed route
+# The router can stop with DRT-1231 on pins of cells that no edit touched, once their neighbours'
+# wires change. The nets on those pins lose their wires too, and the route runs again.
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -319,17 +262,50 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set route_log $::env(REPORTS_DIR)/5_eco_route.log
 proc route_eco {} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$::route_args
+  set command [list detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$::route_args]
+  if {[catch {tee -file $::route_log $command} message]} {
+    utl::warn FLW 954 "detailed route: $message"
+    return 1
+  }
+  return 0
 }
-route_eco
+for {set attempt 0} {[route_eco]} {incr attempt} {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [exec cat $route_log]]
+  set nets {}
+  foreach {match pin} $pins {
+    set split [string last / $pin]
+    set name [string range $pin 0 [expr {$split - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  if {![llength $nets] || $attempt >= 3} {
+    utl::error FLW 939 "detailed route stopped, see $route_log"
+  }
+  utl::warn FLW 940 "detailed route found no access on [llength $nets] pins, their nets are routed again: [lrange $nets 0 9]"
+  global_route -start_incremental
+  unroute $nets
+  global_route -end_incremental
+}
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  route_eco
+  if {[route_eco]} {
+    utl::error FLW 951 "detailed route stopped after antenna repair, see $route_log"
+  }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
 if {![design_is_routed]} {
-  utl::error FLW 939 "the ECO left unrouted nets"
+  utl::error FLW 952 "the ECO left unrouted nets"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -241,9 +241,12 @@ foreach entry $buffers {
     [[$input getNet] getName] [expr {$latest - [rise_arrival [sta_pin $iterm]]}]]
 }
 
+source $::env(FLOW_DIR)/clock_edits.tcl
+
 # port budgets follow the built tree, so the constraints are read again once it stands and the
 # design is repaired against them
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+set ::env(SETUP_SLACK_MARGIN) $::env(STAGE_MARGIN_CTS)
 repair_timing_helper
 detailed_placement

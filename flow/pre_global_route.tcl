@@ -1,3 +1,6 @@
+# the flow's repair after global routing works to the stage's setup margin
+set ::env(SETUP_SLACK_MARGIN) $::env(STAGE_MARGIN_GRT)
+
 source $::env(FLOW_DIR)/tie_padding.tcl
 
 # layer adjustments

@@ -230,3 +230,42 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   utl::info FLW 922 "scan chain $chain: [llength $names] flip-flops on $clock"
 }
 close $report
+
+# scan port buffers
+# buffer_ports ran before the chains were stitched, when scan_in had no load and scan_out a tie,
+# so each scan port gets its buffer here, beside its pin
+set port_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_(in|out)\[} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[scan::is_buffer [[$iterm getInst] getMaster]]} { set buffered 1 }
+  }
+  if {$buffered && [llength [$net getITerms]] == 1} continue
+
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 5000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 5000)}]
+  set buffer [odb::dbInst_create $block $port_buffer_master scan_port_buffer_$port_buffers]
+  incr port_buffers
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set inner [odb::dbNet_create $block [$buffer getName]_net]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  }
+}
+utl::info FLW 923 "$port_buffers scan ports buffered"

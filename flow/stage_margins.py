@@ -12,11 +12,12 @@ PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PLATFORM = os.path.join(PROJECT, "build/flow/platform/sky130hd")
 RESULTS = os.path.join(PROJECT, "build/flow/results/sky130hd/congaree_trg/base")
 
-# the flow's own estimates at each stage: parasitics and clocks
+# the flow's own estimates at each stage: parasitics, clocks and the setting that holds the
+# stage's setup margin
 STAGES = {
-    "3_place": ("placement", "ideal"),
-    "4_cts": ("placement", "propagated"),
-    "5_1_grt": ("global_routing", "propagated"),
+    "3_place": ("placement", "ideal", "STAGE_MARGIN_PLACE"),
+    "4_cts": ("placement", "propagated", "STAGE_MARGIN_CTS"),
+    "5_1_grt": ("global_routing", "propagated", "STAGE_MARGIN_GRT"),
 }
 
 
@@ -35,6 +36,7 @@ def arguments():
     parser.add_argument("--rc", default=os.path.join(PLATFORM, "setRC.tcl"))
     parser.add_argument("--report", default=os.path.join(PROJECT, "build/signoff/congaree_trg/report.json"))
     parser.add_argument("--figure", default="setup_slack_func_ss_100C_1v60_ns")
+    parser.add_argument("--config", default=os.path.join(PROJECT, "flow/config.mk"))
     parser.add_argument("--margin", type=float, default=0.250)
     parser.add_argument("--out", default=os.path.join(PROJECT, "build/stage_margins"))
     parser.add_argument("--threads", type=int, default=3)
@@ -48,7 +50,7 @@ def stage_wns(stage, options):
     for path in [database, options.sdc, options.rc, *options.liberty]:
         if not os.path.isfile(path):
             raise CheckError(f"missing {path}")
-    parasitics, clocks = STAGES[stage]
+    parasitics, clocks, _ = STAGES[stage]
     env = dict(os.environ)
     env.update({
         "STAGE_ODB": database,
@@ -80,6 +82,21 @@ def stage_wns(stage, options):
     if abs(wns) > 1e6:
         raise CheckError(f"{stage}: no constrained setup path, see {log}")
     return wns, time.time() - started
+
+
+def stage_margins(options):
+    """Each stage's setup margin (ns) from the flow settings."""
+    text = open(options.config).read()
+    margins = {}
+    for stage, (_, _, name) in STAGES.items():
+        found = re.findall(rf"^export {name}\s*[:?]?=\s*(\S+)\s*$", text, re.MULTILINE)
+        if len(found) != 1:
+            raise CheckError(f"{options.config} sets {name} {len(found)} times")
+        try:
+            margins[stage] = float(found[0])
+        except ValueError:
+            raise CheckError(f"{options.config}: {name} is {found[0]!r}")
+    return margins
 
 
 def signoff_wns(options):
@@ -115,12 +132,20 @@ def main():
 
     failures = []
     measured = {}
+    try:
+        margins = stage_margins(options)
+    except CheckError as error:
+        print(f"margins: {error}")
+        print("Stage margins: FAIL")
+        return 1
     with ThreadPoolExecutor(max_workers=options.threads) as pool:
         jobs = {stage: pool.submit(stage_wns, stage, options) for stage in options.stages}
         for stage, job in jobs.items():
             try:
-                measured[stage], seconds = job.result()
-                print(f"{stage}: setup WNS {measured[stage]:+.3f} ns ({seconds:.0f} s)")
+                estimate, seconds = job.result()
+                measured[stage] = estimate - margins[stage]
+                print(f"{stage}: setup WNS {estimate:+.3f} ns less its margin {margins[stage]:.3f} ns, "
+                      f"{measured[stage]:+.3f} ns ({seconds:.0f} s)")
             except CheckError as error:
                 failures.append(str(error))
                 print(f"{stage}: {error}")

@@ -90,3 +90,7 @@ max = 40
 [[goal]]
 figure = "bench_latency_cycles"
 max = 50
+
+[[goal]]
+figure = "die_area_um2"
+max = 4210200

@@ -1,0 +1,207 @@
+Flow set-up for sky130hd blocks
+===============================
+
+Congaree-TRG is built with OpenROAD-flow-scripts on a platform that is generated from the installed sky130A PDK at build time. The platform, its three cell lists, a per-layer RC table for met1 to met4 and a setup margin for each of placement, clock tree and global route are released with the block as the flow for later sky130hd blocks. Each figure below names the run of Congaree-TRG that gave it. Figures of timing paths that touch an SRAM macro rest on the typical-only SRAM views and are estimates.
+
+Technology set-up
+-----------------
+
+flow/make_platform.py writes the platform into build/flow/platform/sky130hd. It starts from the stock sky130hd platform of OpenROAD-flow-scripts (``$FLOW_HOME``) and the kit (``$PDK_ROOT``), and every change it makes removes something or tightens a rule. ``make platform`` runs it, and every stage of the flow depends on it through ``make flow-stamps``. A file is written only when its content changes, so the stage stamps and make's dates follow content.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Platform content
+     - Reason
+   * - stock files
+     - copied, without the dummy I/O Liberty and the I/O fill LEF
+     - the block uses sky130_fd_sc_hd only
+   * - Liberty
+     - the kit's ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95`` files, with ss as the slow and ff as the fast repair corner
+     - the flow repairs at the corners that sign-off reads
+   * - ``DONT_USE_CELLS``
+     - the generated banned list, which contains the stock list
+     - see Cell lists
+   * - ``CTS_BUF_LIST``
+     - the ``clkbuf`` cells of the clock-tree list
+     - the tree uses ``clkbuf`` and ``clkinv`` cells only
+   * - ``MAX_ROUTING_LAYER``
+     - met4
+     - met5 carries the power grid only
+   * - layer map
+     - metal fill of met1 to met5 mapped to datatype 28 of each metal's layer (36, 41, 34, 51, 59)
+     - the stock map has no fill entry, so the GDS writer dropped every fill shape
+   * - SRAM LEF
+     - ``ANTENNAGATEAREA 0.06`` on every input pin, LEF version 5.5
+     - the kit's SRAM LEFs carry no antenna values, so nets into them would escape antenna repair
+   * - SRAM Liberty
+     - the 0.04 ns ``max_transition`` on ``addr0``, ``addr1`` and ``wmask0`` removed
+     - no cell can drive it, and the SDC's 1.5 ns limit and the macro library's 0.5 ns default hold those pins instead
+
+The SRAM views are run-time copies of the kit's typical-corner views (``TT_1p8V_25C``), which stand in at both repair corners. The GDS of the macros is read from the kit unchanged. The platform's own settings are checked on every placed database by ``make check-floorplan``, which fails when met5 is open to signals or when a signal net has a met5 shape.
+
+Cell lists
+----------
+
+The three lists in flow/ are generated files. flow/make_platform.py writes them from the pin functions in the kit's ``tt_025C_1v80`` Liberty of sky130_fd_sc_hd, and writes the same text into the platform. Each list opens with a line that names its generator, and none of them is edited by hand. A change in the kit or in the generator shows up as a change of the committed lists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Cells
+     - Contents
+   * - flow/cells_allowed.txt
+     - 367
+     - every kit cell that is not banned
+   * - flow/cells_dont_use.txt
+     - 61
+     - the banned cells, each with its reason
+   * - flow/cells_clock_tree.txt
+     - 8
+     - ``clkbuf`` and ``clkinv`` of drive 2, 4, 8 and 16
+
+.. list-table:: Banned classes
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Reason
+   * - ``lpflow_*``
+     - 34
+     - power-domain cells, and the block has one domain
+   * - ``probe_p_8``, ``probec_p_8``
+     - 2
+     - metal on every layer
+   * - buffers and inverters of drive 1 or less
+     - 18
+     - excluded by qualification. A cell is judged by its function (one data input, output equal to it or its inverse), so the delay cells and the three-state buffers and inverters of drive 0 and 1 are banned too.
+   * - enable flip-flops (``edfxtp``, ``edfxbp``, ``sedfxtp``, ``sedfxbp``)
+     - 7
+     - the scan version needs about 1 ns of setup at ss, against about 0.4 ns for a plain flip-flop behind a multiplexer, which the half-cycle SRAM reads of this block cannot afford
+
+The first three classes are the qualification rules of every sky130hd block. The ban on enable flip-flops is a choice of this block. It followed run base placement 3, whose setup WNS fell to -1.251 ns on those cells (run record "Enable flip-flops").
+
+RC table
+--------
+
+flow/rc_table.tcl holds ``set_layer_rc`` lines for every routing layer and via and ``set_wire_rc`` lines for signal and clock nets, in kohm/um and pF/um. The values of met1 to met4 are fitted to the extraction of this block, and li1, met5 and the vias keep the platform's values. The table is written by flow/rc_fit.py (``make rc-fit``), which does the following.
+
+1. The routed database is extracted with the kit's maximum rules (``rules.openrcx.sky130A.max.calibre``), and the wire resistance and capacitance of every signal and clock net are taken from the result.
+2. The length of every net on each layer is taken from the global routes, with the wire from each pin to its routing cell included, as the estimate at global route counts it.
+3. The resistance and capacitance per micron of met1 to met4 are fitted by least squares without an intercept, after the part on li1, met5 and the vias is subtracted at the platform's values.
+4. The 200 worst setup paths of the extracted database are timed again on the global-routed database with the fitted table, path by path from the same startpoint to the same endpoint. The data-path delay of each must come within 5% of its extracted value.
+
+.. list-table:: Fit on run base (``make rc-fit``, 57,589 nets)
+   :header-rows: 1
+
+   * - Layer
+     - R (ohm/um)
+     - C (pF/um)
+     - Platform R (ohm/um)
+     - Platform C (pF/um)
+   * - met1
+     - 1.566
+     - 1.521e-4
+     - 0.893
+     - 1.724e-4
+   * - met2
+     - 1.631
+     - 1.484e-4
+     - 0.893
+     - 1.362e-4
+   * - met3
+     - 0.415
+     - 2.101e-4
+     - 0.157
+     - 2.150e-4
+   * - met4
+     - 0.341
+     - 1.716e-4
+     - 0.157
+     - 1.481e-4
+
+The fit reached R² of 0.943 for resistance and 0.980 for capacitance. Since the lengths include the pin wires, the values calibrate the estimate at global route and are not the resistance and capacitance of drawn wire. On run base 183 of the 200 paths came within 5%, the worst at +9.05% and the mean absolute error at 1.60%, so the target is not met (run record "RC correlation"). Seventeen paths miss, and sixteen of them start at the read data of LR tables 2 and 3, whose nets are estimated at up to 1.5 times their extracted capacitance. One table for all nets cannot correct the error of a few nets. With met2's capacitance halved the comparison gives 145 of 200 within 5% (``make rc-fit-fails``), and it must fail there.
+
+The flow of this block does not read the table yet, and its estimates use the platform's setRC.tcl. The table is taken into use by naming it in flow/config.mk (``LAYER_PARASITICS_FILE``) once the comparison passes. The fit and the comparison will be run again on the final routed database.
+
+Stage margins
+-------------
+
+Each of placement, clock tree and global route estimates setup slack before the block is extracted. The margin of a stage is subtracted from the setup WNS that the stage estimates, and the result must be at or below sign-off's setup WNS and within 0.25 ns of it. The clock tree and global route also use their margin as the setup margin of their repair (``SETUP_SLACK_MARGIN``), so repair works to the slack that sign-off will see. Placement has no setup repair of its own in this flow, so its margin serves the check only.
+
+.. list-table:: Settings in flow/config.mk
+   :header-rows: 1
+
+   * - Setting
+     - Stage
+     - Value (ns)
+     - Used by
+   * - ``STAGE_MARGIN_PLACE``
+     - placement (3_place)
+     - 0.50
+     - ``make stage-margins``
+   * - ``STAGE_MARGIN_CTS``
+     - clock tree (4_cts)
+     - 0.45
+     - repair after the tree (flow/post_cts.tcl), ``make stage-margins``
+   * - ``STAGE_MARGIN_GRT``
+     - global route (5_1_grt)
+     - 0.10
+     - repair after global routing and after antenna repair (flow/pre_global_route.tcl, flow/post_global_route.tcl), ``make stage-margins``
+
+``make stage-margins`` (flow/stage_margins.py) times each stage's database at ss in an OpenSTA session of its own, with the functional constraints, the platform's RC values and the parasitics that the flow estimates at that stage: placement wires with ideal clocks after placement, placement wires with propagated clocks after the tree, and global-route wires after global route. It compares the result less the stage's margin with the setup WNS of the sign-off report at ss_100C_1v60 and fails when a stage is optimistic or more than 0.25 ns pessimistic. It also fails when the sign-off report judged a database of another run.
+
+On run base the stages were measured without margins (``make stage-margins``). The margins were then set 0.10 to 0.17 ns above each stage's difference from sign-off, so that every stage reads between 0.10 and 0.17 ns pessimistic, inside the 0.25 ns window.
+
+.. list-table:: Derivation on run base (sign-off setup WNS -0.135 ns)
+   :header-rows: 1
+
+   * - Stage
+     - Estimated WNS (ns)
+     - Difference from sign-off (ns)
+     - Margin (ns)
+     - Estimate less margin, against sign-off (ns)
+   * - placement
+     - +0.266
+     - +0.400
+     - 0.50
+     - -0.100
+   * - clock tree
+     - +0.190
+     - +0.325
+     - 0.45
+     - -0.125
+   * - global route
+     - -0.205
+     - -0.070
+     - 0.10
+     - -0.170
+
+Placement and the tree read optimistic on run base because setup was lost after them, to antenna diodes and to drive-1 gates on long wires that the later repair did not reach (run record "First pass to GDS"). A margin changes the repair that follows it, and with it the stage WNS and sign-off's. The values above are therefore provisional, and the final values will be derived in the same way from the final run and checked again with ``make stage-margins``.
+
+Taking the flow up
+------------------
+
+A new sky130hd block copies the files below into its own flow/ folder, together with the Makefile targets ``platform``, ``flow-stamps``, ``rc-fit``, ``rc-fit-fails``, ``stage-margins`` and ``stage-margins-fails`` and the failing inputs of the last two in tests/cases/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change for the new block
+   * - flow/make_platform.py
+     - the list of SRAM macros (``SRAMS``), and the enable flip-flop rule in ``classify`` if the block does not need it
+   * - flow/rc_fit.py, flow/rc_fit.tcl
+     - the default results folder in flow/rc_fit.py, which names the design
+   * - flow/stage_margins.py, flow/stage_margins.tcl
+     - the default results folder and sign-off report in flow/stage_margins.py
+   * - flow/config.mk
+     - the settings of its own design, with ``STAGE_MARGIN_PLACE``, ``STAGE_MARGIN_CTS`` and ``STAGE_MARGIN_GRT`` at 0 for the first run
+   * - flow/post_cts.tcl, flow/pre_global_route.tcl
+     - only the lines that set ``SETUP_SLACK_MARGIN`` from the stage margins, if the block has hooks of its own
+
+The cell lists and the RC table are not copied. ``make platform`` writes the lists again from the installed kit, and they are committed with the block, so any difference from this block's lists is seen in review. The RC table belongs to the block that it was fitted to. Until the new block has its own, its flow keeps the platform's values.
+
+After the first run to sign-off, the block runs ``make rc-fit`` on its routed database and names the fitted table in flow/config.mk once all 200 paths come within 5%. It then runs ``make stage-margins``, which with zero margins reports each stage's difference from sign-off, and sets each margin between that difference and 0.25 ns above it. Both the table and the margins change the repair, so the flow is run again, and ``make rc-fit``, ``make rc-fit-fails``, ``make stage-margins`` and ``make stage-margins-fails`` are rerun on the final database. ``make check-floorplan`` confirms on the placed database that met5 is still closed to signals.
