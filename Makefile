@@ -178,8 +178,9 @@ check-floorplan-fails:
 place-timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl TIMING_STAGE=3_place
 
-# the database signed off: the flow's own, with the repair on the routed database
-SIGNOFF_RESULTS = $(ECO_RESULTS)
+# the database signed off: the flow's own; the repair on the routed database (make eco) does not
+# yet converge and is left out
+SIGNOFF_RESULTS = $(FLOW_RESULTS)
 SIGNOFF_OUT = build/signoff/congaree_trg
 
 # per-layer resistance and capacitance fitted to this block's extraction, and the global-route
@@ -211,7 +212,7 @@ stage-margins-fails:
 # own checks on the final database, which all run even when one of them fails
 
 .PHONY: signoff
-signoff: eco
+signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	for check in views check-sram-clock check-floorplan scan-flush four-state four-state-fails four-state-netlist-fails check-driven-fails rc-fit rc-fit-fails stage-margins stage-margins-fails; do \
@@ -287,3 +288,11 @@ check-driven-fails:
 	  > build/check_driven/driverless_buffer.log 2>&1
 	grep "^\[INFO FLW-0944\] every net with a load has a driver" build/check_driven/driverless_buffer.log
 	grep "^\[ERROR FLW-0946\] 1 nets without a driver: " build/check_driven/driverless_buffer.log
+
+# insertion delay and skew of each clock at ss, on placement parasitics after the tree or on the
+# slow SPEF of a routed database (CLOCK_REPORT_SPEF)
+CLOCK_REPORT_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+.PHONY: clock-report
+clock-report:
+	CLOCK_REPORT_ODB=$(abspath $(CLOCK_REPORT_ODB)) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_report | grep "^clock_report\|ERROR"

@@ -178,23 +178,12 @@ proc choose_feed {head inst target delay reach} {
 source $::env(FLOW_DIR)/eco_edits.tcl
 
 # repair
-# The resizer cannot estimate the nets it changes on top of read parasitics: without an estimate
-# it fell back on wire load models (EST-0027) and saw no setup miss, and with placement estimates
-# it stopped (EST-0104). Repair therefore runs on a global route of the routed block, with margins
-# for the difference from extraction, and only the nets it changes lose their wires.
-set access_args {}
-append_env_var access_args dbProcessNode -db_process_node 1
-append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-pin_access {*}$access_args
-source $::env(FLOW_DIR)/pre_global_route.tcl
-set grt_args {-congestion_iterations 30 -congestion_report_iter_step 5 -verbose}
-if {[info exists ::env(GLOBAL_ROUTE_ARGS)]} {
-  set grt_args $::env(GLOBAL_ROUTE_ARGS)
-}
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion_full.rpt {*}$grt_args
-estimate_parasitics -global_routing
-report_slack "before, at global route"
+# Repair works on the extracted parasitics, and the resizer estimates only the nets it changes,
+# on placement wires. Without a source it fell back on wire load models (EST-0027) and saw no
+# setup miss; with placement estimates made before the SPEF was read it stopped (EST-0104); and
+# a full global route for its estimates gave every net new guides, so the detailed router took up
+# the whole block (37,028 violations in its first pass).
+est::set_parasitics_src placement
 remove_fillers
 global_route -start_incremental
 repair_design -cap_margin 20 -slew_margin 20 -verbose
