@@ -149,7 +149,7 @@ Each of placement, clock tree and global route estimates setup slack before the 
    * - ``STAGE_MARGIN_GRT``
      - global route (5_1_grt)
      - 0.10
-     - repair after global routing and after antenna repair (flow/pre_global_route.tcl, flow/post_global_route.tcl), ``make stage-margins``
+     - repair after global routing (flow/pre_global_route.tcl), ``make stage-margins``
 
 ``make stage-margins`` (flow/stage_margins.py) times each stage's database at ss in an OpenSTA session of its own, with the functional constraints, the platform's RC values and the parasitics that the flow estimates at that stage: placement wires with ideal clocks after placement, placement wires with propagated clocks after the tree, and global-route wires after global route. It compares the result less the stage's margin with the setup WNS of the sign-off report at ss_100C_1v60 and fails when a stage is optimistic or more than 0.25 ns pessimistic. It also fails when the sign-off report judged a database of another run.
 

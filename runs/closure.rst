@@ -32,6 +32,8 @@ the half-perimeter of their pins:
      - 455 / 104, 380 / 90, 311 / 40, 297 / 37, 283 / 80
    * - met2 and met4 adjustments 0
      - 435 / 116, 414 / 125, 311 / 40, 304 / 98, 297 / 37
+   * - the other global router (``global_route -use_cugr``), the flow's adjustments
+     - 269 / 121, 228 / 116, 214 / 114, 193 / 95, 152 / 124
 
 Every detour has the same shape. The route leaves the pin's gcell on met3 along the row at the
 macro edge and climbs on met4 only past the end of the macro's pin band or at a wider gap in it,
@@ -41,5 +43,176 @@ vertical capacity out of the pin row over the macro's pin band. The band carries
 obstructions between the pins, 0.62 to 1.66 um inside the edge, and the router reduces the
 vertical edges of every gcell they touch. Neither the layer adjustments nor the grid's position
 changed the result, and the cause in the router's capacity model was not isolated in this run.
-The grid origin change was removed again. The detours stay open, with their effect on the
+The grid origin change was removed again. The other global router leaves no detour over 2.2
+times the half-perimeter, but its total wire length is 4.48 m against 3.72 m, so it was not
+taken up without a run of its own through detailed routing. The detours stay open, with their effect on the
 global-route estimate of a few read-data nets.
+
+Clocks in the clock-tree stage
+------------------------------
+
+The clock edits that ECO attempts 8 to 10 made on the routed database now run after the tree is
+built (flow/clock_edits.tcl, sourced by flow/post_cts.tcl), on placement parasitics, before the
+tree's timing repair. Run ``trial2`` took run ``base``'s floorplan (commit ab3255c's flow, seven
+threads) through placement and the tree. Its log gives:
+
+.. code-block:: text
+
+   [INFO FLW-0923] 16 scan ports buffered
+   [INFO FLW-0943] 1148 port registers, mean clock arrival 5.128 ns
+   [INFO FLW-0937] u_fitter/u_output_stage/u_track_gate/u_cell: 63 port registers at 4.387 ns, +2 stages of 0.299 ns, now 4.802 ns
+   [INFO FLW-0937] u_frame_input4/u_beat3_gate/u_cell: 56 port registers at 5.685 ns, -1 stages of 0.610 ns, now 5.213 ns
+   [INFO FLW-0942] sram_clock_feed_2, beside clkbuf_leaf_2_clk, feeds sram_clock_buffer_3 939 um away
+   [INFO FLW-0948] clock_twin_0, a twin of clkbuf_2_1_0_u_fitter\/candidate_clk, drives 2 flip-flops of clknet_2_1_0_u_fitter\/candidate_clk over 500 um away
+
+The track gate, which the tree builder fed through two delay buffers and which the gate levelling
+after the tree passed by, now gets two more clkbuf_16 stages, and the fourth beat of frame input
+4 loses one, so both branches of port registers stand within 0.33 ns of the port registers' mean
+on placement parasitics. Eleven SRAM clock buffers fed from tree nets 450 to 950 um away get a
+twin of the net's driver beside that driver, so the long wire no longer slows the flip-flops on
+the net. The scan ports now get their buffers when the chains are stitched (``FLW-0923``), which
+covers the 11 ports that run ``base`` left without one.
+
+``make clock-report`` (flow/clock_report.tcl) gives the insertion delay and skew at every
+rising-edge register clock pin of each clock at ss, on placement parasitics after the tree or on
+the slow SPEF of a routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - ``clk`` insertion min / mean / max (ns)
+     - ``clk`` skew, all pins / 1st to 99th percentile (ns)
+     - ``reg_clk`` mean, skew (ns)
+   * - run ``base``
+     - 4.091 / 5.009 / 5.616
+     - 1.525 / 1.243
+     - 1.180, 0.039
+   * - run ``trial2``
+     - 4.330 / 4.887 / 5.371
+     - 1.041 / 0.637
+     - 1.181, 0.036
+
+The edits narrow the spread of ``clk`` by about half, but the insertion delay stays near 4.9 ns,
+over a third of the period. Trunk drive, fewer levels and gates placed at their sinks were not
+tried in this run.
+
+Stage margins
+-------------
+
+The margins are set from run ``base`` (flow/config.mk, doc/flow.rst) and applied as the setup
+margin of the repair after the tree and after global routing. Run ``trial2`` measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run ``base``, estimate
+     - Run ``trial2``, estimate
+     - Margin
+     - Run ``trial2``, estimate less margin
+   * - placement
+     - +0.266 ns
+     - +0.278 ns
+     - 0.50 ns
+     - -0.222 ns
+   * - clock tree
+     - +0.190 ns
+     - +0.598 ns
+     - 0.45 ns
+     - +0.148 ns
+
+The tree's repair to a 0.45 ns margin raised its estimate by 0.41 ns. Against run ``base``'s
+sign-off (-0.135 ns) the tree would read 0.28 ns optimistic, but run ``trial2`` has no sign-off
+of its own yet, so the margins stand unjudged.
+
+Repair after antenna repair
+---------------------------
+
+Run ``base``'s last setup misses sat on drive-1 gates that antenna diodes had loaded. A repair
+after ``repair_antennas`` in the global-route stage stopped both times it was tried in run
+``trial2`` (once after a layer-jump pass and a diode pass, once after one combined pass):
+
+.. code-block:: text
+
+   [INFO GRT-0015] Inserted 166 diodes.
+   [ERROR EST-0104] inconsistent parasitics state
+
+The diodes change the database outside the estimator's incremental guard, and the next resizer
+command refuses to run. The repair after antennas is therefore left to the repair on the routed
+database, which runs in a session of its own. The layer-jump pass inserted no jumper for any of
+718 antenna violations, so diodes remain the only antenna repair on this platform.
+
+Repair on the routed database
+-----------------------------
+
+``make eco`` (flow/eco.tcl) was made incremental: the SRAM clock feeds are chosen again on the
+extracted timing, repair runs on the extracted parasitics, new and resized cells are legalized
+with every other cell locked, only the nets whose pins changed lose their wires, and the nets of
+any pin that the detailed router then finds without access (DRT-1231) are routed again. It was
+tried on the routed database of run ``base_0d18d23`` (the run called ``base`` before this record)
+at four threads, each trial with the SPEF extracted in the first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - What happened
+   * - ``ecotest2``, first
+     - the detailed route never started (the command given to ``tee`` was not a list), and repair
+       had run on wire load models (EST-0027), finding no setup miss
+   * - ``ecotest2``, second
+     - placement estimates made before the SPEF was read: repair stopped with EST-0104
+   * - ``ecotest2``, third
+     - repair on a full global route of the routed block: before -0.336 ns at global route
+       against -0.133 ns extracted; the new guides of every net made the detailed router take up
+       the whole block, 37,028 violations after its first pass
+   * - ``ecoprobe``
+     - repair on the extracted parasitics with placement estimates for changed nets only
+       (``est::set_parasitics_src placement``): setup -0.133 to +0.093 ns and hold at ff
+       -0.004 to +0.050 ns on the session's own timing, no estimator error
+   * - ``ecotest3``
+     - the same repair, 156 cells legalized, 419 nets to route again. The route stopped with
+       DRT-1231 on the three reset pins of earlier attempts, their nets were routed again, and
+       the second route ended its 64 iterations with 1,619 violations, then stopped on DRT-1231
+       once more
+
+.. code-block:: text
+
+   [WARNING FLW-0940] detailed route found no access on 3 pins, their nets are routed again: net6408 net6413 net6405
+   [INFO DRT-0195] Start 64th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 1619.
+
+The repair itself works on this database, but an incremental detailed route does not converge
+here: a route that stops part way leaves wiring that the next route cannot clean. The stage is
+therefore not part of ``make signoff``, which signs off the flow's own routed database, and the
+repair after antennas that it was meant to carry is still missing. Attempt 10 of the previous
+record, which took up every wire and routed the block again, remains the only ECO that reached
+sign-off.
+
+Run ``trial2`` signed off
+-------------------------
+
+One ``make signoff`` on a fresh clone of commit 800adf0, with an empty build folder and seven
+flow threads, rebuilt run ``trial2`` and repeated its figures exactly (setup +0.28683 ns, SRAM
+leads, RC fit). ``signoff run`` gave:
+
+.. code-block:: text
+
+   OPEN  electrical   9 of 19 items passed
+         fail slew/func/ss_100C_1v60: 161 pins over; worst u_lr_table4/u_macro/addr0[1] 2.925 ns (at most 1.5), ANTENNA_4883/DIODE 2.193 ns (at most 1.5)
+         fail capacitance/func/ss_100C_1v60: 7 pins over; worst u_lr_table4/place5364/X 288.2 fF (at most 198.7), u_weight_ram0/u_macro/dout0[10] 97.19 fF (at most 27.56)
+   FAIL  slack        45 of 46 items passed
+         fail pending/*: nothing fails under the pending row congaree_trg:slack: remove the row
+   OPEN  clocks       14 of 16 items passed
+         fail slew/func/tt_025C_1v80: 217.31 ps (at most 150), u_core_reset_sync/stage1$_DFF_PN0_/CLK; 2 of 5917 pins over
+   SIGNOFF FAIL congaree_trg (not signed off): 25 passed; failed: slack, record; open: clocks, electrical
+
+Setup is met (the pending row on it is removed) and so are port skew and the scan port buffers.
+The net behind the worst capacitance carries 55 antenna diodes into LR table 4's address pin:
+the kit's SRAM inputs have an antenna gate area of 0.06 um2, so antenna repair strings diodes
+on every long wire into one (6,187 diodes in all, in five passes). The own checks on the final
+database: scan flush passes through all eight chains, four-state and the views pass, the SRAM
+clock lead fails at ss (LR table 2 port 1 0.634 ns, LR table 1 port 0 0.513 ns), the RC fit
+fails (178 of 200 within 5%, worst +7.87%), and the stage margins fail (placement 0.509 ns and
+global route 0.271 ns below sign-off; the clock tree 0.139 ns below, within the limit).

@@ -266,3 +266,43 @@ One row per run of the flow that decided something. Setup figures are at ss_100C
      - 0 router violations; open: slack, clocks (slew on 2 pins), electrical (slew on 2 pins)
      - not recorded
      - ECO on the routed database
+   * - trial2 placement
+     - same
+     - placement of the flow of commit ab3255c (scan port buffers at stitching) on run base's floorplan, 7 threads
+     - +0.278 (estimate, ideal clocks)
+     - not recorded
+     - not judged
+     - not run
+     - not run
+     - not recorded
+     - Closure by class
+   * - trial2 tree
+     - same
+     - clock tree with the clock edits and repair to a 0.45 ns setup margin
+     - +0.598 (placement parasitics)
+     - not recorded
+     - not judged
+     - not run
+     - not run
+     - not recorded
+     - Closure by class
+   * - trial2 global route
+     - same
+     - global route with repair to a 0.10 ns setup margin, then antenna repair (two earlier attempts stopped with EST-0104 in a repair after the antennas)
+     - +0.116 (global-route parasitics)
+     - not recorded
+     - not judged
+     - 0
+     - not run
+     - not recorded
+     - Closure by class
+   * - trial2 sign-off, rebuilt from a fresh clone
+     - same
+     - one make signoff on a fresh clone of commit 800adf0 with an empty build folder, 7 threads: the flow to GDS in 55 minutes, sign-off and own checks in 82 minutes in all; every figure of run trial2 repeated
+     - +0.287
+     - 0.00
+     - +0.048
+     - 0
+     - 0
+     - 4.2101e6 um2 die, 52,195 cells
+     - Closure by class

@@ -4,30 +4,32 @@ Congaree-TRG is one slice of a Level-1 trigger ASIC for a drift chamber. It take
 
 ![Routed layout, met2 and met3](runs/routed.png)
 
-The function is given in doc/ (Congaree-TRG specification, Congaree-TRG interface, integration notes, design review, verification). The block is not signed off. One `make signoff` on a fresh clone of commit 8117bbd, with an empty build folder, rebuilt the block from the RTL to GDS in 192 minutes, its routed database bit for bit that of run `base`, and ran the whole `signoff run` in both modes and the project's own checks (runs/full_pass.rst, section Rebuild in a clean clone); its misses stand in signoff/pending, each with its figure. The RTL is frozen at commit 20974dd. The results of run `base` call for no RTL change: its last setup misses come from drive-1 gates on long wires and antenna diodes, and its clock misses from the tree. The ECO stage (`make eco`) takes up every wire after its clock and port edits and routes the block again, since any incremental route on run `base` stops with DRT-1231. Its attempt 10 (commit accb272) gave a better block than run `base`: sign-off of variant `eco` left setup -0.036 ns on one endpoint, clock slew of 241.8 ps on two pins and slew of 1.521 ns on two SRAM inputs, and met port skew (0.411 ns), hold, capacitance and the port buffers (runs/eco.rst). `make signoff` still signs off variant `base`, the one rebuilt from a fresh clone in a single run; `make signoff SIGNOFF_VARIANT=eco` adds the ECO stage.
+The function is given in doc/ (Congaree-TRG specification, Congaree-TRG interface, integration notes, design review, verification, flow reference). The block is not signed off. The RTL is frozen at commit 20974dd.
+
+`make signoff` builds one database, the flow's own from the RTL to GDS, and signs it off. The clock fixes that lived in the repair stage on the routed database now run in the clock-tree stage (gates levelled on the port registers through delay stages, twin buffers for far SRAM feeds and far flip-flops), the scan ports get their buffers at stitching, and each of placement, clock tree and global route has a setup margin that its repair works to (runs/closure.rst, doc/flow.rst). The repair on the routed database (`make eco`) was made incremental, but its detailed route does not converge on this block (1,619 violations after 64 iterations, runs/closure.rst), so it is left out of `make signoff`. One `make signoff` on a fresh clone of commit 800adf0, with an empty build folder, rebuilt the block from the RTL to GDS in 55 minutes at seven threads and signed it off in 82 minutes in all (run `trial2`, whose figures it repeated exactly): SIGNOFF FAIL, with setup met at +0.287 ns and hold at +0.048 ns, DRC, LVS, IR, power, equivalence, gate-level simulation and mutants passing, and open items in electrical rules (SRAM input slew and capacitance where antenna diodes load long wires, one read-data pin of weight RAM 0 over its capacitance) and clocks (clock-pin slew on 2 pins). The two failed checks are the record of the earlier run (runs/signoff.csv) and a pending row on setup that no longer fails; signoff/pending lists every open item with its figure.
 
 ## Targets and results
 
-Figures come from run `base` (flow of commit 0d18d23, RTL of commit 20974dd) unless another source is named. Every figure that involves an SRAM macro rests on typical-only models and is an estimate.
+Figures come from run `trial2` (flow of commit 800adf0, RTL of commit 20974dd, rebuilt unchanged from a fresh clone) unless another source is named. Every figure that involves an SRAM macro rests on typical-only models and is an estimate.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 12.578 ns (79.5 MHz) at ss_100C_1v60 | setup WNS -0.135 ns, 5 of 12,307 endpoints (estimate) | `signoff run`, check slack |
+| Core clock | 12.578 ns (79.5 MHz) at ss_100C_1v60 | setup WNS +0.287 ns (estimate) | `signoff run`, check slack |
 | Hold | met at ff_n40C_1v95 | met at every corner in both modes | `signoff run`, check slack |
 | Latency | at most 50 cycles, fixed | 49 cycles for every track word | testbench run `workload` |
 | Track interval | at most 40 cycles | 40 cycles under sustained load | testbench run `workload` |
-| Cells | about 37,000 | 52,202 after synthesis | `make synth` |
+| Cells | about 37,000 (estimate); planned 52,000 at 16 lanes, at most 74,000 | 52,195 after synthesis | `make synth` |
 | Outline | width 1.3 times height, 46% starting utilization | 2339.48 x 1799.60 um, ratio 1.3000, 46% | `make floorplan` |
 | Routing layers | signals met1 to met4, grid on met4 and met5 | 0 routing violations, met5 free of signals | `signoff run`, check routing |
 | DRC and LVS | no violation, every pin and port on its net | 0 DRC violations, LVS clean with the SRAMs as black boxes | `signoff run --only drc,lvs` on the GDS with fill |
-| Static IR drop | 3% per rail, 5 mW per SRAM | 0.05% on VDD, 0.04% on VSS (estimate) | `signoff run`, check ir |
-| Clock skew at the ports | 0.5 ns at most | 0.891 ns (track-word registers) | `signoff run`, check clocks |
+| Static IR drop | 3% per rail, 5 mW per SRAM | passed (estimate) | `signoff run`, check ir |
+| Clock skew at the ports | 0.5 ns at most | met; clock-pin slew 217.3 ps at tt on 2 of 5,917 pins (fails) | `signoff run`, check clocks |
 | Coverage | 90% of lines and branches | passed | `signoff run`, check coverage |
 | Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30 and 20 of 20 caught; the survivor, a flag bit set during a clear that reaches no output, is argued in the verification summary | `signoff run`, check mutants |
 | Scan chains | eight, chain 7 on `reg_clk` alone | 833, 833, 833, 832, 833, 833, 832 and 88 flip-flops, each shifted through on the final database | `make scan-flush` |
-| SRAM clock lead | at most 0.5 ns at ss and ff | 0.672 ns at ss on port 1 of LR table 3 (fails), 0.195 ns at ff | `make check-sram-clock` on the final database |
-| RC correlation | 200 worst setup paths within 5% at global route | 183 within 5%, worst +9.05% | `make rc-fit` |
-| Stage margins | within 0.25 ns of sign-off, never optimistic | placement +0.400, clock tree +0.325 (optimistic); global route -0.070 | `make stage-margins` |
+| SRAM clock lead | at most 0.5 ns at ss and ff | 0.634 ns at ss on port 1 of LR table 2 and 0.513 ns on port 0 of LR table 1 (fail); met at ff | `make check-sram-clock` on the final database |
+| RC correlation | 200 worst setup paths within 5% at global route | 178 within 5%, worst +7.87%, mean 2.67% (fails) | `make rc-fit` |
+| Stage margins | within 0.25 ns of sign-off, never optimistic | with margins 0.50, 0.45 and 0.10 ns: placement 0.509 ns below sign-off (fails), clock tree 0.139 ns below, global route 0.271 ns below (fails) | `make stage-margins` |
 | Sign-off | SIGNOFF PASS | not reached, misses in signoff/pending | `make signoff` |
 
 The cell count depends on the mapping. Synthesis maps for delay with many small cells (0.376 mm2 of standard cells, close to the plan's 0.40 mm2), and `LANES` stays at 16 because fewer lanes cannot meet the latency and the interval.
@@ -42,22 +44,23 @@ The project needs the installed sign-off command `signoff`, which is its sign-of
 make ci
 ```
 
-This runs the function checks (`signoff run signoff/congaree_trg.toml --only lock,design,bench,coverage,mutants`), the flow through placement, `signoff run --early` on the placed database, the floorplan check, the four-state reset check and the scan shift simulation, each own check also on its failing input. `.ci/run` calls it on a clean checkout, in about 30 minutes on eight threads.
+This runs the function checks (`signoff run signoff/congaree_trg.toml --only lock,design,bench,coverage,mutants`), the flow through placement, `signoff run --early` on the placed database, the floorplan check, the four-state reset check and the scan shift simulation, each own check also on its failing input. `.ci/run` calls it on a clean checkout, in about 30 minutes on eight threads. The flow runs at seven threads (`FLOW_CORES`), which a rebuild must keep to repeat a run exactly.
 
 ## Sign-off and hand-off
 
 | Target | What it does |
 | --- | --- |
-| `make signoff` | flow to GDS, `signoff run signoff/congaree_trg.toml -D variant=base` in both modes at ss, tt and ff, then the project's own checks on the final database; `SIGNOFF_VARIANT=eco` signs off the ECO variant instead, with the ECO stage in front |
-| `make eco` | clock and port edits chosen on the extracted routed database, the block routed again with repair on global-route parasitics, then fill and GDS, as variant `eco` (runs/eco.rst) |
-| `make views` | SPEF and a timing model per corner, each in a session of its own, LEF abstract, netlists, SDC per mode with the port budgets resolved, and GDS, in build/views |
+| `make signoff` | flow to GDS, `signoff run signoff/congaree_trg.toml` in both modes at ss, tt and ff, then the project's own checks on the final database |
+| `make eco` | SRAM clock feeds chosen again on the extracted routed database, repair on its extracted parasitics, the changed nets routed again, then fill and GDS, as results `eco`; not yet converging, not part of `make signoff` (runs/closure.rst) |
+| `make clock-report` | insertion delay and skew of each clock at ss, after the tree or on a routed database |
+| `make views` | SPEF and a timing model per corner, each in a session of its own, LEF abstract, netlists with and without supply pins, SDC per mode with the port budgets resolved, and GDS, in build/views, each read back by the tool that uses it |
 | `make check-sram-clock` | SRAM clock pins against the flip-flops capturing their read data, at ss and ff |
 | `make scan-flush` | scan shift through every chain in Icarus |
-| `make four-state` | no unknown output after reset, in Icarus, on the RTL and the netlist |
+| `make four-state` | no unknown output or control state after reset, in Icarus, on the RTL and the synthesized netlist |
 | `make rc-fit` | per-layer RC for met1 to met4 fitted to this block's extraction, and the 200-path comparison at global route |
 | `make stage-margins` | setup WNS after placement, clock tree and global route against sign-off's |
 
-Each own check has a target ending in `-fails` that runs it on a bad input from tests/cases/, where it must fail. The sign-off figures above are those of variant `base`, without the ECO stage (signoff/pending, runs/eco.rst).
+Each own check has a target ending in `-fails` that runs it on a bad input from tests/cases/, where it must fail (`make check-driven-fails` shows the repair stage's stop on a net without a driver). The sign-off figures above are those of run `trial2`, without the repair on the routed database (signoff/pending).
 
 ## Layout
 
