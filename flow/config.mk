@@ -60,10 +60,12 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # Setup margins by stage, in ns: each stage's estimate less its margin must stay at or below
-# sign-off's WNS and within 0.25 ns of it (make stage-margins). Placement read 0.40 ns and the tree
-# 0.33 ns above sign-off in run base, and global routing 0.07 ns below it; the margins add about
-# 0.1 ns to each. The tree and global routing repair to their margin.
-export STAGE_MARGIN_PLACE = 0.50
+# sign-off's WNS and within 0.25 ns of it (make stage-margins). Against run trial2's sign-off of
+# +0.287 ns, placement read +0.278 ns, the tree +0.598 ns (after repair to its 0.45 ns margin) and
+# global routing +0.116 ns, 0.171 ns below sign-off, since the routes detoured at the macro pins
+# are estimated long. Placement takes 0.20 ns, the middle of its allowed range, the tree keeps
+# 0.45 ns and global routing takes none. The tree and global routing repair to their margin.
+export STAGE_MARGIN_PLACE = 0.20
 
 # the pins are placed with the floorplan, so the flow skips the placement without pins and the
 # chains are stitched after the timing-driven global placement instead
@@ -80,6 +82,8 @@ export CAP_MARGIN = 20
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+# buffers beside the SRAM read-data pins as well as their inputs (flow/sram_pin_buffers.tcl)
+export SRAM_OUTPUT_BUFFERS ?= 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export STAGE_MARGIN_CTS = 0.45
@@ -93,7 +97,7 @@ export SKIP_BUFFER_REMOVAL = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
-export STAGE_MARGIN_GRT = 0.10
+export STAGE_MARGIN_GRT = 0.00
 
 # finish
 export USE_FILL = 1

@@ -18,3 +18,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 930 "[llength $::sram_clock_pins] SRAM clock pins taken off the clock net for the tree"
+
+source $::env(FLOW_DIR)/sram_pin_buffers.tcl
