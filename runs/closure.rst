@@ -216,3 +216,69 @@ database: scan flush passes through all eight chains, four-state and the views p
 clock lead fails at ss (LR table 2 port 1 0.634 ns, LR table 1 port 0 0.513 ns), the RC fit
 fails (178 of 200 within 5%, worst +7.87%), and the stage margins fail (placement 0.509 ns and
 global route 0.271 ns below sign-off; the clock tree 0.139 ns below, within the limit).
+
+Buffers at the SRAM pins (run ``trial3``)
+-----------------------------------------
+
+Cause. The kit's SRAM input pins carry ``ANTENNAGATEAREA 0.06`` in their LEF, so any long wire
+into one breaks the antenna ratio, and antenna repair strings diodes on it pass after pass (55
+diodes on the net into LR table 4's ``addr0[1]`` in run ``trial2``). The read-data outputs drive
+the nets that global routing detours along the macro edge, up to 97 fF against the macro's
+27.56 fF.
+
+Fix. flow/sram_pin_buffers.tcl, sourced at the end of flow/pre_cts.tcl, gives every SRAM input
+a buf_2 and every read-data output with a load a buf_4, each placed just outside the macro edge
+nearest its pin and legalized at once, so the long wire ends on a standard-cell gate and the
+macro pin sees a few micrometres of wire:
+
+.. code-block:: text
+
+   [INFO FLW-0960] 359 SRAM inputs and 448 SRAM outputs buffered beside their pins
+
+Two runs went from run ``trial2``'s placement through GDS side by side at seven threads each,
+with the stage margins of commit 58ea86d (placement 0.20, clock tree 0.45, global route 0 ns),
+and each had a full ``signoff run`` under a configuration of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Buffers
+     - Setup WNS
+     - Slew at ss, worst
+     - Capacitance at ss, worst
+     - Clock-pin slew at tt
+   * - ``trial2``
+     - none
+     - +0.287 ns
+     - 161 pins, LR table 4 ``addr0[1]`` 2.925 ns
+     - 7 pins, 288.2 fF for 198.7
+     - 217.3 ps, 2 pins
+   * - inputs only
+     - 359
+     - met
+     - 144 pins, 1.652 ns
+     - 10 pins, LR table 4 ``dout0[31]`` 57.05 fF for 27.56
+     - 254.3 ps, 2 pins
+   * - ``trial3``
+     - 359 and 448
+     - +0.057 ns
+     - 80 pins, antenna diodes 1.509 ns
+     - 1 pin, 200.4 fF for 198.7
+     - 246.1 ps, 2 pins
+
+Run ``trial3`` (the flow of commit 58ea86d) is taken: every SRAM pin meets its limits, and setup
+WNS fell from +0.287 to +0.057 ns, still met. What stays over is a few antenna
+diode strings on long wires elsewhere, by 9 ps and 1.7 fF, which the flow does not repair after
+antenna repair (section "Repair after antenna repair"). The SRAM clock lead at ss improved
+(LR table 2 port 1 0.634 to 0.559 ns) but still fails on two macros, and the RC fit stays at 179
+of 200 within 5% (worst +8.37%): the global-route detours are not changed by the buffers.
+
+``signoff run signoff/congaree_trg.toml --record`` on run ``trial3`` gave SIGNOFF OPEN with 27
+checks passed (setup +0.057 ns, hold +0.057 ns, DRC and LVS clean, power 86.4 mW), open clocks
+and electrical, and wrote runs/signoff.csv. runs/worst_paths_trial3.txt holds its worst setup
+path at ss (weight RAM 1's read data into the register file) and worst hold path at ff. The own
+checks on it: scan flush passes through all eight chains; SRAM clock lead fails at ss (0.559 and
+0.536 ns); RC fit 179 of 200 within 5%; stage margins with 0.20, 0.45 and 0 ns give placement
++0.021 ns and the tree +0.070 ns above sign-off (optimistic, fail) and global route 0.119 ns
+below (passes). The views were not built on this run.

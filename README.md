@@ -6,15 +6,15 @@ Congaree-TRG is one slice of a Level-1 trigger ASIC for a drift chamber. It take
 
 The function is given in doc/ (Congaree-TRG specification, Congaree-TRG interface, integration notes, design review, verification, flow reference). The block is not signed off. The RTL is frozen at commit 20974dd.
 
-`make signoff` builds one database, the flow's own from the RTL to GDS, and signs it off. The clock fixes that lived in the repair stage on the routed database now run in the clock-tree stage (gates levelled on the port registers through delay stages, twin buffers for far SRAM feeds and far flip-flops), the scan ports get their buffers at stitching, and each of placement, clock tree and global route has a setup margin that its repair works to (runs/closure.rst, doc/flow.rst). The repair on the routed database (`make eco`) was made incremental, but its detailed route does not converge on this block (1,619 violations after 64 iterations, runs/closure.rst), so it is left out of `make signoff`. One `make signoff` on a fresh clone of commit 800adf0, with an empty build folder, rebuilt the block from the RTL to GDS in 55 minutes at seven threads and signed it off in 82 minutes in all (run `trial2`, whose figures it repeated exactly): SIGNOFF FAIL, with setup met at +0.287 ns and hold at +0.048 ns, DRC, LVS, IR, power, equivalence, gate-level simulation and mutants passing, and open items in electrical rules (SRAM input slew and capacitance where antenna diodes load long wires, one read-data pin of weight RAM 0 over its capacitance) and clocks (clock-pin slew on 2 pins). The two failed checks are the record of the earlier run (runs/signoff.csv) and a pending row on setup that no longer fails; signoff/pending lists every open item with its figure.
+`make signoff` builds one database, the flow's own from the RTL to GDS, and signs it off. The clock fixes that lived in the repair stage on the routed database now run in the clock-tree stage (gates levelled on the port registers through delay stages, twin buffers for far SRAM feeds and far flip-flops), the scan ports get their buffers at stitching, and each of placement, clock tree and global route has a setup margin that its repair works to (runs/closure.rst, doc/flow.rst). The repair on the routed database (`make eco`) was made incremental, but its detailed route does not converge on this block (1,619 violations after 64 iterations, runs/closure.rst), so it is left out of `make signoff`. One `make signoff` on a fresh clone of commit 800adf0, with an empty build folder, rebuilt run `trial2` from the RTL to GDS in 55 minutes at seven threads and repeated its figures exactly (runs/closure.rst). The flow of commit 58ea86d adds a buffer beside every SRAM input and read-data pin, which removes the antenna diode strings on the SRAM inputs and meets every SRAM pin limit; its run `trial3` went from run `trial2`'s placement to GDS, and its sign-off is recorded below (SIGNOFF OPEN, 27 checks passed, open clocks and electrical). Setup is met at +0.057 ns and hold at +0.057 ns; the open items are a few antenna diode strings over the slew and capacitance limits by 9 ps and 1.7 fF, clock-pin slew on 2 pins, the SRAM clock lead at ss on two macros, the RC fit and the stage margins (signoff/pending). `make signoff` of commit 58ea86d from a clean checkout has not been run as one command; its placement and earlier stages are those of the clean run of commit 800adf0, whose scripts for them are unchanged.
 
 ## Targets and results
 
-Figures come from run `trial2` (flow of commit 800adf0, RTL of commit 20974dd, rebuilt unchanged from a fresh clone) unless another source is named. Every figure that involves an SRAM macro rests on typical-only models and is an estimate.
+Figures come from run `trial3` (flow of commit 58ea86d, RTL of commit 20974dd) unless another source is named. Every figure that involves an SRAM macro rests on typical-only models and is an estimate.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 12.578 ns (79.5 MHz) at ss_100C_1v60 | setup WNS +0.287 ns (estimate) | `signoff run`, check slack |
+| Core clock | 12.578 ns (79.5 MHz) at ss_100C_1v60 | setup WNS +0.057 ns (estimate) | `signoff run`, check slack |
 | Hold | met at ff_n40C_1v95 | met at every corner in both modes | `signoff run`, check slack |
 | Latency | at most 50 cycles, fixed | 49 cycles for every track word | testbench run `workload` |
 | Track interval | at most 40 cycles | 40 cycles under sustained load | testbench run `workload` |
@@ -23,14 +23,14 @@ Figures come from run `trial2` (flow of commit 800adf0, RTL of commit 20974dd, r
 | Routing layers | signals met1 to met4, grid on met4 and met5 | 0 routing violations, met5 free of signals | `signoff run`, check routing |
 | DRC and LVS | no violation, every pin and port on its net | 0 DRC violations, LVS clean with the SRAMs as black boxes | `signoff run --only drc,lvs` on the GDS with fill |
 | Static IR drop | 3% per rail, 5 mW per SRAM | passed (estimate) | `signoff run`, check ir |
-| Clock skew at the ports | 0.5 ns at most | met; clock-pin slew 217.3 ps at tt on 2 of 5,917 pins (fails) | `signoff run`, check clocks |
+| Clock skew at the ports | 0.5 ns at most | met; clock-pin slew 246.1 ps at tt on 2 of 5,917 pins (fails) | `signoff run`, check clocks |
 | Coverage | 90% of lines and branches | passed | `signoff run`, check coverage |
 | Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30 and 20 of 20 caught; the survivor, a flag bit set during a clear that reaches no output, is argued in the verification summary | `signoff run`, check mutants |
 | Scan chains | eight, chain 7 on `reg_clk` alone | 833, 833, 833, 832, 833, 833, 832 and 88 flip-flops, each shifted through on the final database | `make scan-flush` |
-| SRAM clock lead | at most 0.5 ns at ss and ff | 0.634 ns at ss on port 1 of LR table 2 and 0.513 ns on port 0 of LR table 1 (fail); met at ff | `make check-sram-clock` on the final database |
-| RC correlation | 200 worst setup paths within 5% at global route | 178 within 5%, worst +7.87%, mean 2.67% (fails) | `make rc-fit` |
-| Stage margins | within 0.25 ns of sign-off, never optimistic | with margins 0.50, 0.45 and 0.10 ns: placement 0.509 ns below sign-off (fails), clock tree 0.139 ns below, global route 0.271 ns below (fails) | `make stage-margins` |
-| Sign-off | SIGNOFF PASS | not reached, misses in signoff/pending | `make signoff` |
+| SRAM clock lead | at most 0.5 ns at ss and ff | 0.559 ns at ss on port 1 of LR table 2 and 0.536 ns on port 0 of LR table 0 (fail); met at ff | `make check-sram-clock` on the final database |
+| RC correlation | 200 worst setup paths within 5% at global route | 179 within 5%, worst +8.37%, mean 2.69% (fails) | `make rc-fit` |
+| Stage margins | within 0.25 ns of sign-off, never optimistic | with margins 0.20, 0.45 and 0 ns: placement 0.021 ns and clock tree 0.070 ns above sign-off (optimistic, fail), global route 0.119 ns below | `make stage-margins` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN on run `trial3`: 27 checks passed, DRC and LVS clean, open clocks and electrical; own checks failing on the SRAM clock lead, the RC fit and the stage margins (signoff/pending) | `make signoff` |
 
 The cell count depends on the mapping. Synthesis maps for delay with many small cells (0.376 mm2 of standard cells, close to the plan's 0.40 mm2), and `LANES` stays at 16 because fewer lanes cannot meet the latency and the interval.
 
@@ -60,7 +60,7 @@ This runs the function checks (`signoff run signoff/congaree_trg.toml --only loc
 | `make rc-fit` | per-layer RC for met1 to met4 fitted to this block's extraction, and the 200-path comparison at global route |
 | `make stage-margins` | setup WNS after placement, clock tree and global route against sign-off's |
 
-Each own check has a target ending in `-fails` that runs it on a bad input from tests/cases/, where it must fail (`make check-driven-fails` shows the repair stage's stop on a net without a driver). The sign-off figures above are those of run `trial2`, without the repair on the routed database (signoff/pending).
+Each own check has a target ending in `-fails` that runs it on a bad input from tests/cases/, where it must fail (`make check-driven-fails` shows the repair stage's stop on a net without a driver). The sign-off figures above are those of run `trial3`, without the repair on the routed database (signoff/pending).
 
 ## Layout
 
