@@ -229,32 +229,13 @@ foreach gate [$::block getInsts] {
     [$gate getName] [llength $branch] $arrival $count $stage [mean_arrival $branch]]
 }
 
-# far SRAM feeds
-# An SRAM clock buffer fed from a tree net whose driver stands over 300 um away slowed that net's
-# edges at every flip-flop on it (0.26 ns at tt against 0.15 ns, run base). The long wire gets a
-# twin of the driver beside the driver, so the flip-flops keep a short net.
-set feeds 0
-foreach buffer [$::block getInsts] {
-  if {![string match sram_clock_buffer_* [$buffer getName]]} {
-    continue
-  }
-  set head [branch_head [$buffer findITerm A]]
-  set driver [[[$head getNet] getFirstOutput] getInst]
-  if {[distance $driver $buffer] <= 300 * $micron || ![tree_buffer $driver]} {
-    continue
-  }
-  lassign [$driver getLocation] x y
-  set long [twin $driver sram_clock_feed_$feeds $x $y]
-  incr feeds
-  rewire $head $long
-  utl::info FLW 942 [format "sram_clock_feed_%d, beside %s, feeds %s %.0f um away" [expr {$feeds - 1}] \
-    [$driver getName] [$buffer getName] [expr {double([distance $driver $buffer]) / $micron}]]
-}
-
 # far flip-flops
-# A tree net whose flip-flops stand over 500 um from its driver gets a twin of the driver at
+# A leaf net whose flip-flops stand over 500 um from its driver gets a twin of the driver at
 # their centre, so that the long wire is on the level above and the far flip-flops get a sharp
-# edge (two candidate-field flip-flops 870 um from their driver took 0.27 ns at tt).
+# edge (two candidate-field flip-flops 870 um from their driver took 0.27 ns at tt). A flip-flop
+# that the tree builder hung on a trunk net, one that also drives tree buffers, gets a twin of its
+# own beside it when it stands over 200 um from the driver: two such flip-flops 330 and 340 um
+# from a level-4 buffer of the register tree took 246 ps at tt against 150 (run trial3).
 set twins 0
 set tree_nets {}
 foreach net [$::block getNets] {
@@ -271,30 +252,41 @@ foreach net $tree_nets {
   if {![tree_buffer $driver] || [regexp {^sram_clock_|delaybuf_} [$driver getName]]} {
     continue
   }
+  set trunk 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [tree_buffer [$iterm getInst]]
+        && ![string match sram_clock_* [[$iterm getInst] getName]]} {
+      set trunk 1
+    }
+  }
+  set limit [expr {($trunk ? 200 : 500) * $micron}]
   set far {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [$iterm isClocked] && ![clock_gate $inst]
-        && [[$inst getMaster] getType] ne "BLOCK" && [distance $driver $inst] > 500 * $micron} {
+        && [[$inst getMaster] getType] ne "BLOCK" && [distance $driver $inst] > $limit} {
       lappend far $iterm
     }
   }
   if {![llength $far]} {
     continue
   }
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $far {
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
+  set groups [expr {$trunk ? [lmap iterm $far {list $iterm}] : [list $far]}]
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set near [twin $driver clock_twin_$twins [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    incr twins
+    foreach iterm $group {
+      rewire $iterm $near
+    }
+    utl::info FLW 948 [format "clock_twin_%d, a twin of %s, drives %d flip-flops of %s over %.0f um away" \
+      [expr {$twins - 1}] [$driver getName] [llength $group] [$net getName] [expr {double($limit) / $micron}]]
   }
-  set near [twin $driver clock_twin_$twins [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
-  incr twins
-  foreach iterm $far {
-    rewire $iterm $near
-  }
-  utl::info FLW 948 [format "clock_twin_%d, a twin of %s, drives %d flip-flops of %s over 500 um away" \
-    [expr {$twins - 1}] [$driver getName] [llength $far] [$net getName]]
 }
 estimate_parasitics -placement

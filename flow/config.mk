@@ -60,12 +60,14 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # Setup margins by stage, in ns: each stage's estimate less its margin must stay at or below
-# sign-off's WNS and within 0.25 ns of it (make stage-margins). Against run trial2's sign-off of
-# +0.287 ns, placement read +0.278 ns, the tree +0.598 ns (after repair to its 0.45 ns margin) and
-# global routing +0.116 ns, 0.171 ns below sign-off, since the routes detoured at the macro pins
-# are estimated long. Placement takes 0.20 ns, the middle of its allowed range, the tree keeps
-# 0.45 ns and global routing takes none. The tree and global routing repair to their margin.
-export STAGE_MARGIN_PLACE = 0.20
+# sign-off's WNS and within 0.25 ns of it (make stage-margins). In run trial3, placement read
+# +0.278 ns, the tree +0.576 ns (after repair to a 0.45 ns margin) and global routing -0.062 ns,
+# against a sign-off of +0.057 ns: the tree's placement wires miss the detours of the routed
+# read-data nets along the macro edges. Placement has no timing repair of its own; its margin of
+# 0.30 ns holds for a sign-off between 0 and +0.228 ns. The tree's estimate stood 0.31 ns (trial2)
+# and 0.52 ns (trial3) above sign-off, so it repairs to a margin of 0.60 ns. Global routing, whose
+# estimate is below sign-off, takes none. The tree and global routing repair to their margin.
+export STAGE_MARGIN_PLACE = 0.30
 
 # the pins are placed with the floorplan, so the flow skips the placement without pins and the
 # chains are stitched after the timing-driven global placement instead
@@ -86,7 +88,7 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SRAM_OUTPUT_BUFFERS ?= 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
-export STAGE_MARGIN_CTS = 0.45
+export STAGE_MARGIN_CTS = 0.60
 
 # Timing repair after the tree and after global routing keeps the buffers that repair has
 # inserted. Repair after global routing fixed 28 capacitance misses and then took buffers out
@@ -97,6 +99,7 @@ export SKIP_BUFFER_REMOVAL = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
 export STAGE_MARGIN_GRT = 0.00
 
 # finish

@@ -156,24 +156,14 @@ foreach gate [$block getInsts] {
 }
 
 # SRAM clock pins
-# Each pin, taken off the net in flow/pre_cts.tcl, gets a clock buffer of its own beside it. The
-# buffer is fed from the nearest register tree net that puts the pin within 0.1 ns of a 0.2 ns
-# lead over the latest flip-flop capturing its read data, or else from the closest to that within
-# 1 mm. The lead gives the half-cycle read paths a little time and stays well inside the 0.5 ns
-# that the kit's SRAM model allows before the read data goes undefined. The buffer's own delay is
-# measured first, fed from the nearest net, and again after each choice.
-set target_lead 0.2
-set reach [expr {1000 * $micron}]
-set tolerance 0.1
+# Each pin, taken off the net in flow/pre_cts.tcl, gets a clock buffer of its own beside it, fed
+# at first from the nearest register tree net. Its feed is chosen once the clock edits of
+# flow/clock_edits.tcl stand (below), since those move the arrivals at the capture flip-flops.
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
 set buffers {}
 foreach entry $::sram_clock_pins {
   lassign $entry iterm root_name
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  set latest [capture_arrival $iterm]
-  if {$latest eq ""} {
-    utl::error FLW 931 "no clocked flip-flop captures the read data of $name"
-  }
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -198,50 +188,142 @@ foreach entry $::sram_clock_pins {
   $iterm connect $net
   set input [$buffer findITerm A]
   $input connect [lindex $nearby 0 1]
-  lappend buffers [list $iterm $name $latest $nearby $input]
+  lappend buffers [list $iterm $name $root_name $input [lindex $nearby 0 1]]
 }
 global_connect
 estimate_parasitics -placement
 
-# Three rounds, since the wire to a farther net changes the delay that the choice was made with.
-for {set round 0} {$round < 3} {incr round} {
-  foreach entry $buffers {
-    lassign $entry iterm name latest nearby input
-    set source [[$input getNet] getFirstOutput]
-    set delay [expr {[rise_arrival [sta_pin $iterm]] - [rise_arrival [sta_pin $source]]}]
-    set best ""
-    foreach item $nearby {
-      lassign $item distance net
-      if {$distance > $reach} {
-        break
-      }
-      set arrival [rise_arrival [sta_pin [$net getFirstOutput]]]
-      if {$arrival eq ""} {
-        continue
-      }
-      set miss [expr {abs($latest - $arrival - $delay - $target_lead)}]
-      if {$best eq "" || $miss < [lindex $best 0]} {
-        set best [list $miss $net]
-      }
-      if {$miss < $tolerance} {
-        break
-      }
-    }
-    if {[lindex $best 1] ne [$input getNet]} {
-      $input disconnect
-      $input connect [lindex $best 1]
+source $::env(FLOW_DIR)/clock_edits.tcl
+
+# SRAM clock feeds
+# Each buffer is fed from the register tree net that puts its pin closest to a 0.2 ns lead over
+# the latest flip-flop capturing its read data. The lead gives the half-cycle read paths a little
+# time and stays well inside the 0.5 ns that the kit's SRAM model allows before the read data goes
+# undefined. The choice is made after the clock edits: in run trial2, made before them, LR table 1
+# port 0 led by 0.316 ns at the choice and by 0.616 ns on the database after the tree. A feed
+# whose driver stands over 300 um away is taken through a twin of that driver beside it, so that
+# the long wire does not slow the edges of the driver's own flip-flops (0.26 ns at tt against
+# 0.15 ns, run base). The twin's light load makes it faster than its driver, and a long wire slower,
+# so a lead predicted from the delay on the present feed missed by up to 0.6 ns: the four nets
+# within 1 mm with the best predicted lead, and the present feed, are each tried and timed, and the
+# best lead measured wins, the nearer net where two are within 0.03 ns of each other.
+set target_lead 0.2
+set reach [expr {1000 * $micron}]
+set twin_reach [expr {300 * $micron}]
+set ::sram_feeds 0
+
+# the net that drives a buffer's input, or the twin's source where it is fed through a twin
+proc sram_feed_source {input} {
+  set net [$input getNet]
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match sram_clock_feed_* [$driver getName]]} {
+    return $net
+  }
+  foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ne $driver && [$iterm isInputSignal] && [$inst getMaster] eq [$driver getMaster]
+        && [$inst getLocation] eq [$driver getLocation]} {
+      return [[$inst getFirstOutput] getNet]
     }
   }
-  estimate_parasitics -placement
+  utl::error FLW 949 "no source beside [$driver getName]"
+}
+
+# feeds a buffer's input from a net, through a twin of the net's driver when that stands far away;
+# a twin left without a load is removed
+proc feed_sram_buffer {input source twin_reach} {
+  set buffer [$input getInst]
+  set driver [[$source getFirstOutput] getInst]
+  set far [expr {[distance $driver $buffer] > $twin_reach && [tree_buffer $driver]}]
+  set present [[[$input getNet] getFirstOutput] getInst]
+  if {[string match sram_clock_feed_* [$present getName]]} {
+    if {$far && [[$present findITerm A] getNet] eq [[$driver findITerm A] getNet]
+        && [$present getMaster] eq [$driver getMaster] && [$present getLocation] eq [$driver getLocation]} {
+      return
+    }
+    set long [$input getNet]
+    $input disconnect
+    if {[llength [$long getITerms]] == 1} {
+      odb::dbInst_destroy $present
+      odb::dbNet_destroy $long
+    }
+  } elseif {!$far && [$input getNet] eq $source} {
+    return
+  }
+  if {$far} {
+    lassign [$driver getLocation] x y
+    set long [twin $driver sram_clock_feed_$::sram_feeds $x $y]
+    incr ::sram_feeds
+    rewire $input $long
+  } else {
+    rewire $input $source
+  }
+}
+
+proc sram_candidates {root} {
+  set found {}
+  foreach net [register_tree [$::block findNet $root]] {
+    if {![regexp {delaybuf_|^sram_clock_feed_} [[[$net getFirstOutput] getInst] getName]]} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+proc sram_lead {iterm} {
+  return [expr {[capture_arrival $iterm] - [rise_arrival [sta_pin $iterm]]}]
 }
 
 foreach entry $buffers {
-  lassign $entry iterm name latest nearby input
-  utl::info FLW 933 [format "%s fed from %s, %.3f ns ahead of its latest capture flip-flop" $name \
-    [[$input getNet] getName] [expr {$latest - [rise_arrival [sta_pin $iterm]]}]]
+  lassign $entry iterm name root_name input
+  if {[capture_arrival $iterm] eq ""} {
+    utl::error FLW 931 "no clocked flip-flop captures the read data of $name"
+  }
+  set source [sram_feed_source $input]
+  set latest [capture_arrival $iterm]
+  set delay [expr {[rise_arrival [sta_pin $iterm]] - [rise_arrival [sta_pin [$source getFirstOutput]]]}]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set predicted {}
+  foreach net [sram_candidates $root_name] {
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    set far [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    set arrival [rise_arrival [sta_pin [$net getFirstOutput]]]
+    if {$far <= $reach && $arrival ne "" && $net ne $source} {
+      lappend predicted [list [expr {abs($latest - $arrival - $delay - $target_lead)}] $net $far]
+    }
+  }
+  set tried [list [list [expr {abs([sram_lead $iterm] - $target_lead)}] $source \
+    [distance [[$source getFirstOutput] getInst] [$input getInst]] [sram_lead $iterm]]]
+  foreach item [lrange [lsort -real -index 0 $predicted] 0 3] {
+    lassign $item miss net far
+    feed_sram_buffer $input $net $twin_reach
+    estimate_parasitics -placement
+    set lead [sram_lead $iterm]
+    lappend tried [list [expr {abs($lead - $target_lead)}] $net $far $lead]
+  }
+  set best [lindex $tried 0]
+  foreach item [lrange $tried 1 end] {
+    if {[lindex $item 0] < [lindex $best 0] - 0.03
+        || ([lindex $item 0] < [lindex $best 0] + 0.03 && [lindex $item 2] < [lindex $best 2])} {
+      set best $item
+    }
+  }
+  feed_sram_buffer $input [lindex $best 1] $twin_reach
+  estimate_parasitics -placement
+  utl::info FLW 942 [format "%s: %d feeds tried, %s %.0f um away chosen, lead %.3f ns measured" $name \
+    [llength $tried] [[lindex $best 1] getName] [expr {double([lindex $best 2]) / $micron}] [lindex $best 3]]
 }
 
-source $::env(FLOW_DIR)/clock_edits.tcl
+proc report_sram_leads {buffers stage} {
+  foreach entry $buffers {
+    lassign $entry iterm name root_name input
+    utl::info FLW 933 [format "%s fed from %s, %.3f ns ahead of its latest capture flip-flop %s" $name \
+      [[$input getNet] getName] [expr {[capture_arrival $iterm] - [rise_arrival [sta_pin $iterm]]}] $stage]
+  }
+}
+report_sram_leads $buffers "at the choice"
 
 # port budgets follow the built tree, so the constraints are read again once it stands and the
 # design is repaired against them
@@ -250,3 +332,5 @@ read_sdc $::env(FUNC_SDC)
 set ::env(SETUP_SLACK_MARGIN) $::env(STAGE_MARGIN_CTS)
 repair_timing_helper
 detailed_placement
+estimate_parasitics -placement
+report_sram_leads $buffers "after repair"
