@@ -189,12 +189,12 @@ RC_FIT_OUT := build/rc_fit
 
 .PHONY: rc-fit rc-fit-fails stage-margins stage-margins-fails
 rc-fit:
-	python3 flow/rc_fit.py --routed $(FLOW_RESULTS)/5_route.odb --global-routed $(FLOW_RESULTS)/5_1_grt.odb \
+	python3 flow/rc_fit.py --routed $(FLOW_RESULTS)/5_route.odb --global-routed $(FLOW_RESULTS)/5_1_grt_repaired.odb \
 	  --out $(RC_FIT_OUT)
 
 # the comparison must fail with met2's capacitance halved in the fitted table
 rc-fit-fails:
-	! python3 flow/rc_fit.py --routed $(FLOW_RESULTS)/5_route.odb --global-routed $(FLOW_RESULTS)/5_1_grt.odb \
+	! python3 flow/rc_fit.py --routed $(FLOW_RESULTS)/5_route.odb --global-routed $(FLOW_RESULTS)/5_1_grt_repaired.odb \
 	  --table tests/cases/rc_table_met2_half_capacitance.tcl --out $(RC_FIT_OUT)/met2_half_capacitance
 
 # setup WNS after placement, clock tree and global route against sign-off's, within 0.25 ns and

@@ -23,3 +23,7 @@ check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/drt_pre_antennas.log
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators
+
+# the global-routed database as repaired, which the RC fit and the stage margins read as the
+# global-route stage
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb

@@ -21,7 +21,7 @@ class CheckError(Exception):
 def arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("--routed", default=os.path.join(RESULTS, "6_final.odb"))
-    parser.add_argument("--global-routed", default=os.path.join(RESULTS, "5_1_grt.odb"))
+    parser.add_argument("--global-routed", default=os.path.join(RESULTS, "5_1_grt_repaired.odb"))
     parser.add_argument("--sdc", default=os.path.join(PROJECT, "constraints/func.sdc"))
     parser.add_argument("--liberty", nargs="+", default=[
         os.path.join(PLATFORM, "lib/sky130_fd_sc_hd__ss_100C_1v60.lib"),

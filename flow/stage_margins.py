@@ -17,7 +17,7 @@ RESULTS = os.path.join(PROJECT, "build/flow/results/sky130hd/congaree_trg/base")
 STAGES = {
     "3_place": ("placement", "ideal", "STAGE_MARGIN_PLACE"),
     "4_cts": ("placement", "propagated", "STAGE_MARGIN_CTS"),
-    "5_1_grt": ("global_routing", "propagated", "STAGE_MARGIN_GRT"),
+    "5_1_grt_repaired": ("global_routing", "propagated", "STAGE_MARGIN_GRT"),
 }
 
 
