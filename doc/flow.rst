@@ -124,7 +124,7 @@ flow/rc_table.tcl holds ``set_layer_rc`` lines for every routing layer and via a
 
 The fit reached R² of 0.943 for resistance and 0.980 for capacitance. Since the lengths include the pin wires, the values calibrate the estimate at global route and are not the resistance and capacitance of drawn wire. On run base 183 of the 200 paths came within 5%, the worst at +9.05% and the mean absolute error at 1.60%, so the target is not met (run record "RC correlation"). Seventeen paths miss, and sixteen of them start at the read data of LR tables 2 and 3, whose nets are estimated at up to 1.5 times their extracted capacitance. One table for all nets cannot correct the error of a few nets. With met2's capacitance halved the comparison gives 145 of 200 within 5% (``make rc-fit-fails``), and it must fail there.
 
-The flow of this block does not read the table yet, and its estimates use the platform's setRC.tcl. The table is taken into use by naming it in flow/config.mk (``LAYER_PARASITICS_FILE``) once the comparison passes. The fit and the comparison will be run again on the final routed database.
+The flow of this block does not read the table yet, and its estimates use the platform's setRC.tcl. The table is taken into use by naming it in flow/config.mk (``LAYER_PARASITICS_FILE``) once the comparison passes. On run trial4 the comparison (against the global routes repaired after antenna repair) gave 177 of 200 within 5%, worst +8.17%, mean absolute error 2.36%, and still fails for the same read-data nets.
 
 Stage margins
 -------------
@@ -140,46 +140,54 @@ Each of placement, clock tree and global route estimates setup slack before the 
      - Used by
    * - ``STAGE_MARGIN_PLACE``
      - placement (3_place)
-     - 0.50
+     - 0.30
      - ``make stage-margins``
    * - ``STAGE_MARGIN_CTS``
      - clock tree (4_cts)
-     - 0.45
+     - 0.60
      - repair after the tree (flow/post_cts.tcl), ``make stage-margins``
    * - ``STAGE_MARGIN_GRT``
-     - global route (5_1_grt)
-     - 0.10
-     - repair after global routing (flow/pre_global_route.tcl), ``make stage-margins``
+     - global route (5_1_grt_repaired)
+     - 0.00
+     - repair after global routing and after antenna repair (flow/pre_global_route.tcl, flow/pre_detail_route.tcl), ``make stage-margins``
 
-``make stage-margins`` (flow/stage_margins.py) times each stage's database at ss in an OpenSTA session of its own, with the functional constraints, the platform's RC values and the parasitics that the flow estimates at that stage: placement wires with ideal clocks after placement, placement wires with propagated clocks after the tree, and global-route wires after global route. It compares the result less the stage's margin with the setup WNS of the sign-off report at ss_100C_1v60 and fails when a stage is optimistic or more than 0.25 ns pessimistic. It also fails when the sign-off report judged a database of another run.
+``make stage-margins`` (flow/stage_margins.py) times each stage's database at ss in an OpenSTA session of its own, with the functional constraints, the platform's RC values and the parasitics that the flow estimates at that stage: placement wires with ideal clocks after placement, placement wires with propagated clocks after the tree, and global-route wires after global route. The global-route database is the one repaired after antenna repair (``5_1_grt_repaired.odb``, written by flow/pre_detail_route.tcl). It compares the result less the stage's margin with the setup WNS of the sign-off report at ss_100C_1v60 and fails when a stage is optimistic or more than 0.25 ns pessimistic. It also fails when the sign-off report judged a database of another run.
 
-On run base the stages were measured without margins (``make stage-margins``). The margins were then set 0.10 to 0.17 ns above each stage's difference from sign-off, so that every stage reads between 0.10 and 0.17 ns pessimistic, inside the 0.25 ns window.
+The margins were derived from run trial3 (sign-off +0.057 ns, margins 0.20, 0.45 and 0 ns): placement read +0.278 ns and the tree +0.576 ns, so placement needs a margin between 0.221 and 0.471 ns and the tree one of at least 0.52 ns. A tree margin is also the target of the tree's repair, so it moves the estimate it is judged by; 0.60 ns was taken. Run trial4 checked them:
 
-.. list-table:: Derivation on run base (sign-off setup WNS -0.135 ns)
+.. list-table:: Check on run trial4 (sign-off setup WNS +0.020 ns)
    :header-rows: 1
 
    * - Stage
      - Estimated WNS (ns)
-     - Difference from sign-off (ns)
      - Margin (ns)
      - Estimate less margin, against sign-off (ns)
+     - Result
    * - placement
-     - +0.266
-     - +0.400
-     - 0.50
-     - -0.100
+     - +0.278
+     - 0.30
+     - -0.042
+     - passes
    * - clock tree
-     - +0.190
-     - +0.325
-     - 0.45
-     - -0.125
-   * - global route
-     - -0.205
-     - -0.070
-     - 0.10
-     - -0.170
+     - +0.600
+     - 0.60
+     - -0.020
+     - passes
+   * - global route, after the repair that follows antenna repair
+     - +0.049
+     - 0.00
+     - +0.029
+     - fails (optimistic)
 
-Placement and the tree read optimistic on run base because setup was lost after them, to antenna diodes and to drive-1 gates on long wires that the later repair did not reach (run record "First pass to GDS"). A margin changes the repair that follows it, and with it the stage WNS and sign-off's. The values above are therefore provisional, and the final values will be derived in the same way from the final run and checked again with ``make stage-margins``.
+The global-route margin would need 0.03 ns or more. Since it is the target of that stage's repairs, the new value has to be judged on a run of its own, which has not been made.
+
+Antenna repair and the repair after it
+--------------------------------------
+
+The kit's SRAM inputs carry an antenna gate area of 0.06 um2 (see Technology set-up), and on a block of this size antenna repair after global routing places about 6,000 diodes in five passes, strung up to 67 on one net, besides a few hundred layer jumpers. The diodes load nets that the global-route stage has already repaired. Two settings keep those nets within the slew and capacitance limits.
+
+1. The global-route stage's design repair works with a slew margin of 20% and a capacitance margin of 20% (flow/pre_global_route.tcl, flow/config.mk), so that the diodes and the detailed router's longer wires have room.
+2. A second repair runs after antenna repair, in the session that starts detailed routing (flow/pre_detail_route.tcl): design repair and timing repair on the saved global routes, each legalized and routed again incrementally, and then antenna repair of the nets that changed. It cannot run in the session that placed the diodes: there every resizer command after ``repair_antennas``, a fresh ``estimate_parasitics`` included, stops with EST-0104 (inconsistent parasitics state), as seen in runs trial2 and trial4. On run trial4's global routes the second repair found 42 slew misses (up to 1.90 ns at ss) and one capacitance miss on nets with diode strings, and fixed them with 41 resized cells and 6 buffers, for 93 more diodes.
 
 Taking the flow up
 ------------------
@@ -199,7 +207,7 @@ A new sky130hd block copies the files below into its own flow/ folder, together 
      - the default results folder and sign-off report in flow/stage_margins.py
    * - flow/config.mk
      - the settings of its own design, with ``STAGE_MARGIN_PLACE``, ``STAGE_MARGIN_CTS`` and ``STAGE_MARGIN_GRT`` at 0 for the first run
-   * - flow/post_cts.tcl, flow/pre_global_route.tcl
+   * - flow/post_cts.tcl, flow/pre_global_route.tcl, flow/pre_detail_route.tcl
      - only the lines that set ``SETUP_SLACK_MARGIN`` from the stage margins, if the block has hooks of its own
 
 The cell lists and the RC table are not copied. ``make platform`` writes the lists again from the installed kit, and they are committed with the block, so any difference from this block's lists is seen in review. The RC table belongs to the block that it was fitted to. Until the new block has its own, its flow keeps the platform's values.

@@ -3,7 +3,7 @@ Congaree-TRG integration notes
 
 ``congaree_trg`` is a flat hard block of 2,339.48 × 1,799.60 um on sky130hd with seven SRAM macros inside. It is placed in the trigger ASIC four times, once per slice. Its function, ports and registers are given in the Congaree-TRG specification and the Congaree-TRG interface manual. These notes give what the chip needs to place, supply, clock, load and test it.
 
-The flow has been run to GDS and through the whole sign-off (run ``base``), and the block is not signed off. Its open items stand in signoff/pending. Every table below names the run that its figures come from, so that it can be renewed from the final database. Figures that involve the SRAM macros are estimates, because the macros have typical-only models.
+The flow has been run to GDS and through the whole sign-off, and the block is not signed off. Its open items stand in signoff/pending. Every table below names the run that its figures come from. They come from run ``base``, an earlier flow, and have not yet been renewed on the latest routed database (run ``trial4``), whose views ``make views`` built and read back (14 views, each VIEW PASS). On run ``trial4`` setup WNS is +0.020 ns at ss and hold WNS +0.066 ns at ff (runs/signoff.csv). Figures that involve the SRAM macros are estimates, because the macros have typical-only models.
 
 Hand-off views
 --------------

@@ -282,3 +282,132 @@ checks on it: scan flush passes through all eight chains; SRAM clock lead fails 
 0.536 ns); RC fit 179 of 200 within 5%; stage margins with 0.20, 0.45 and 0 ns give placement
 +0.021 ns and the tree +0.070 ns above sign-off (optimistic, fail) and global route 0.119 ns
 below (passes). The views were not built on this run.
+
+Clean rebuild of commit 58ea86d
+-------------------------------
+
+``make final`` of commit 58ea86d in this checkout with an emptied build folder (seven threads,
+results ``rebuild58``), then ``make signoff``'s sign-off and own checks on it, repeated run
+``trial3`` figure for figure: SIGNOFF OPEN with 28 checks passed, open clocks (246.06 ps at tt on
+``u_register_file/core_rdata[31]`` and one more pin) and electrical (80 pins, antenna diodes
+1.509 ns; ``u_register_file/place5958/X`` 200.4 fF), SRAM lead at ss 0.536 ns (LR table 0 port 0)
+and 0.559 ns (LR table 2 port 1).
+
+SRAM feeds after the clock edits, trunk twins, repair after antenna repair (run ``trial4``)
+-------------------------------------------------------------------------------------------
+
+Run ``trial4`` went from the placement of the rebuild above (which its flow does not change)
+to GDS at seven threads, with the flow of the commit that follows 58ea86d. Four changes, each
+from a cause read in the runs before:
+
+1. Clock-pin slew. On the tree of run ``rebuild58`` the two pins over 150 ps were flip-flops that
+   the tree builder had hung on a level-4 trunk net, ``clknet_4_2__leaf_clk_regs``, 330 and 340 um
+   from its clkbuf_16 driver, whose net also runs to three leaf buffers up to 320 um away.
+   flow/clock_edits.tcl now gives each flip-flop on a trunk net over 200 um from its driver a
+   twin of the driver beside it (``FLW-0948``, 15 twins). Sign-off: clocks pass, 16 of 16.
+2. SRAM clock lead. The feeds are now chosen after the clock edits (flow/post_cts.tcl). A first
+   attempt chose in three rounds on a delay measured on the present feed, with twins for far
+   feeds inside the rounds; the twin's light load and the long wire changed the delay so much
+   that the leads at the choice ranged from -0.621 to +0.518 ns, and the run was stopped in the
+   tree stage. The choice that was kept tries and times the four feeds with the best predicted
+   lead and the present one, and takes the best lead measured (``FLW-0942``): at the choice the
+   leads were -0.569 to +0.372 ns, with the lags on the weight RAMs' port 1, whose capture
+   flip-flops include the register file's early trunk flip-flops.
+3. Repair after antenna repair. A repair in the global-route session after ``repair_antennas``
+   stopped again with EST-0104, first after an incremental route opened ahead of it, then on a
+   fresh ``estimate_parasitics -global_routing`` (in that run the repair stood in a ``catch``,
+   which reported ``FLW-0950`` and left the database as antenna repair left it, so the
+   global-route database equals the committed flow's). In a new session on the saved global
+   routes it runs: flow/pre_detail_route.tcl, at the start of detailed routing.
+
+   .. code-block:: text
+
+      [INFO RSZ-0034] Found 42 slew violations.
+      [INFO RSZ-0036] Found 1 capacitance violations.
+      [INFO RSZ-0039] Resized 41 instances.
+      [INFO RSZ-0038] Inserted 6 buffers in 9 nets.
+      [INFO RSZ-0032] Inserted 4 hold buffers.
+      [INFO GRT-0015] Inserted 93 diodes.
+
+   The stage's design repair before the diodes overfixes slew by 20% (``SLEW_MARGIN``). The
+   repaired database is written as ``5_1_grt_repaired.odb``, which the RC fit and the stage
+   margins now read as the global-route stage; for run ``trial4`` it was written again by the same
+   script on ``5_1_grt.odb`` after the run, with the same repair counts as in its detailed-route log.
+4. Stage margins 0.30 ns (placement, no repair) and 0.60 ns (clock tree, the target of its repair)
+   from run ``trial3``'s differences (flow/config.mk).
+
+A clean clone of that commit with an empty build folder ran ``make signoff`` alongside and repeated
+run ``trial4``'s tree stage line for line (all 89 ``FLW`` lines) and its global-route repair and
+antenna counts; it was stopped in detailed routing to free the cores for run ``trial4``'s
+sign-off, so it is not a completed clean run.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS trial4: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+That sign-off ran under a copy of the configuration that named run ``trial4``'s folder. Its
+results were then renamed to ``base`` and signed off under signoff/congaree_trg.toml with
+``--record`` (section "Sign-off of run trial4 as base").
+
+.. list-table:: Run ``trial4`` against run ``trial3``
+   :header-rows: 1
+
+   * - Figure
+     - ``trial3``
+     - ``trial4``
+   * - setup WNS at ss
+     - +0.057 ns
+     - +0.020 ns
+   * - hold WNS at ff
+     - +0.057 ns
+     - +0.066 ns
+   * - slew at ss over 1.5 ns
+     - 80 pins
+     - none
+   * - capacitance over the limit
+     - 1 pin
+     - none
+   * - clock-pin slew at tt over 150 ps
+     - 2 pins, 246.06 ps
+     - none
+   * - port skew
+     - met
+     - 0.436 ns, met
+   * - power
+     - 86.36 mW
+     - 86.48 mW (estimate)
+   * - SRAM lead at ss, worst
+     - 0.559 ns (fails)
+     - 0.577 ns, LR table 0 port 1 (fails)
+   * - RC fit
+     - 179 of 200, worst +8.37%
+     - 177 of 200, worst +8.17%
+   * - views
+     - not built
+     - 14 VIEW PASS (make views)
+   * - scan flush
+     - passes
+     - passes, 8 chains, 1,521 shift cycles
+
+SRAM lead. The feeds of LR table 0 port 1 and LR table 2 port 1 were chosen at 0.372 and
+0.228 ns on placement wires and ended at 0.577 and 0.544 ns routed: the far feeds (600 to 900 um
+through a twin) gain 0.2 to 0.3 ns of lead once routed, which the choice on placement wires does
+not see. The next attempt is a lower target for far feeds, or the choice made again on the global
+routes. Stage margins on run ``trial4`` (``make stage-margins``):
+
+.. code-block:: text
+
+   3_place: setup WNS +0.278 ns less its margin 0.300 ns, -0.022 ns
+   4_cts: setup WNS +0.600 ns less its margin 0.600 ns, +0.000 ns
+   5_1_grt_repaired: setup WNS +0.049 ns less its margin 0.000 ns, +0.049 ns
+   sign-off: setup_slack_func_ss_100C_1v60_ns +0.020 ns
+   3_place        -0.022    +0.020      -0.042  PASS
+   4_cts          +0.000    +0.020      -0.020  PASS
+   5_1_grt_repaired     +0.049    +0.020      +0.029  FAIL
+
+Placement and the clock tree now pass. Global route reads 0.029 ns optimistic: its margin of 0 ns
+would have to rise to 0.03 ns or more, which changes that stage's repair and needs a run of its own.

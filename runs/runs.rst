@@ -306,3 +306,33 @@ One row per run of the flow that decided something. Setup figures are at ss_100C
      - 0
      - 4.2101e6 um2 die, 52,195 cells
      - Closure by class
+   * - rebuild58, commit 58ea86d rebuilt in an emptied build folder
+     - same
+     - make final, then make signoff's sign-off and own checks
+     - +0.057
+     - 0.00
+     - +0.057
+     - 0
+     - 0
+     - 4.2101e6 um2 die, 52,195 cells
+     - Clean rebuild of commit 58ea86d
+   * - trial4 tree, first SRAM feed choice
+     - same
+     - clock tree; stopped there, SRAM leads at the choice from -0.621 to +0.518 ns
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not recorded
+     - SRAM feeds after the clock edits, trunk twins, repair after antenna repair
+   * - trial4
+     - same
+     - GDS from rebuild58's placement; signed off as results base
+     - +0.020
+     - 0.00
+     - +0.066
+     - 0
+     - 0
+     - 4.2101e6 um2 die, 52,195 cells
+     - SRAM feeds after the clock edits, trunk twins, repair after antenna repair

@@ -6,31 +6,33 @@ Congaree-TRG is one slice of a Level-1 trigger ASIC for a drift chamber. It take
 
 The function is given in doc/ (Congaree-TRG specification, Congaree-TRG interface, integration notes, design review, verification, flow reference). The block is not signed off. The RTL is frozen at commit 20974dd.
 
-`make signoff` builds one database, the flow's own from the RTL to GDS, and signs it off. The clock fixes that lived in the repair stage on the routed database now run in the clock-tree stage (gates levelled on the port registers through delay stages, twin buffers for far SRAM feeds and far flip-flops), the scan ports get their buffers at stitching, and each of placement, clock tree and global route has a setup margin that its repair works to (runs/closure.rst, doc/flow.rst). The repair on the routed database (`make eco`) was made incremental, but its detailed route does not converge on this block (1,619 violations after 64 iterations, runs/closure.rst), so it is left out of `make signoff`. One `make signoff` on a fresh clone of commit 800adf0, with an empty build folder, rebuilt run `trial2` from the RTL to GDS in 55 minutes at seven threads and repeated its figures exactly (runs/closure.rst). The flow of commit 58ea86d adds a buffer beside every SRAM input and read-data pin, which removes the antenna diode strings on the SRAM inputs and meets every SRAM pin limit; its run `trial3` went from run `trial2`'s placement to GDS, and its sign-off is recorded below (SIGNOFF OPEN, 27 checks passed, open clocks and electrical). Setup is met at +0.057 ns and hold at +0.057 ns; the open items are a few antenna diode strings over the slew and capacitance limits by 9 ps and 1.7 fF, clock-pin slew on 2 pins, the SRAM clock lead at ss on two macros, the RC fit and the stage margins (signoff/pending). `make signoff` of commit 58ea86d from a clean checkout has not been run as one command; its placement and earlier stages are those of the clean run of commit 800adf0, whose scripts for them are unchanged.
+`make signoff` builds one database, the flow's own from the RTL to GDS, and signs it off. The clock fixes run in the clock-tree stage (gates levelled on the port registers, a twin buffer beside each far flip-flop and each flip-flop hung on a trunk net, SRAM clock feeds chosen after those edits by timing the best candidates, with twins for far feeds), the scan ports get their buffers at stitching, a buffer stands beside every SRAM input and read-data pin, and the repair after antenna repair runs at the start of detailed routing. Each of placement, clock tree and global route has a setup margin (runs/closure.rst, doc/flow.rst).
+
+Run `trial4` (the flow of the commit that records it, RTL of commit 20974dd) went from the placement of a rebuild of commit 58ea86d to GDS, and `signoff run signoff/congaree_trg.toml --record` on it gives the result in runs/signoff.csv. On a copy of the configuration that named its folder, sign-off gave SIGNOFF PASS with 29 checks passed: setup +0.020 ns at ss, hold +0.066 ns at ff, DRC and LVS clean, no slew, capacitance or clock-pin slew miss. **The block is not signed off**: three of the project's own checks fail on that database (SRAM clock lead at ss, 0.577 ns against 0.5; RC fit, 177 of 200 paths within 5%; stage margins, global route 0.029 ns optimistic), and the repair stage on the routed database does not converge (signoff/pending). The flow of run `trial4` has not been run as one `make signoff` from a clean checkout to the end: a clean clone repeated its clock-tree and global-route stages line for line and was stopped in detailed routing. A rebuild of commit 58ea86d in an emptied build folder repeated run `trial3` figure for figure.
 
 ## Targets and results
 
-Figures come from run `trial3` (flow of commit 58ea86d, RTL of commit 20974dd) unless another source is named. Every figure that involves an SRAM macro rests on typical-only models and is an estimate.
+Figures come from run `trial4` (RTL of commit 20974dd) unless another source is named. Every figure that involves an SRAM macro rests on typical-only models and is an estimate.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 12.578 ns (79.5 MHz) at ss_100C_1v60 | setup WNS +0.057 ns (estimate) | `signoff run`, check slack |
-| Hold | met at ff_n40C_1v95 | met at every corner in both modes | `signoff run`, check slack |
+| Core clock | 12.578 ns (79.5 MHz) at ss_100C_1v60 | setup WNS +0.020 ns (estimate) | `signoff run`, check slack |
+| Hold | met at ff_n40C_1v95 | +0.066 ns at ff; met at every corner in both modes | `signoff run`, check slack |
 | Latency | at most 50 cycles, fixed | 49 cycles for every track word | testbench run `workload` |
 | Track interval | at most 40 cycles | 40 cycles under sustained load | testbench run `workload` |
 | Cells | about 37,000 (estimate); planned 52,000 at 16 lanes, at most 74,000 | 52,195 after synthesis | `make synth` |
 | Outline | width 1.3 times height, 46% starting utilization | 2339.48 x 1799.60 um, ratio 1.3000, 46% | `make floorplan` |
 | Routing layers | signals met1 to met4, grid on met4 and met5 | 0 routing violations, met5 free of signals | `signoff run`, check routing |
 | DRC and LVS | no violation, every pin and port on its net | 0 DRC violations, LVS clean with the SRAMs as black boxes | `signoff run --only drc,lvs` on the GDS with fill |
-| Static IR drop | 3% per rail, 5 mW per SRAM | passed (estimate) | `signoff run`, check ir |
-| Clock skew at the ports | 0.5 ns at most | met; clock-pin slew 246.1 ps at tt on 2 of 5,917 pins (fails) | `signoff run`, check clocks |
+| Static IR drop | 3% per rail, 5 mW per SRAM | 0.047% (0.84 mV), passed (estimate) | `signoff run`, check ir |
+| Clock skew at the ports | 0.5 ns at most | 0.436 ns; clock-pin slew within 150 ps at tt on every pin | `signoff run`, check clocks |
 | Coverage | 90% of lines and branches | passed | `signoff run`, check coverage |
 | Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30 and 20 of 20 caught; the survivor, a flag bit set during a clear that reaches no output, is argued in the verification summary | `signoff run`, check mutants |
 | Scan chains | eight, chain 7 on `reg_clk` alone | 833, 833, 833, 832, 833, 833, 832 and 88 flip-flops, each shifted through on the final database | `make scan-flush` |
-| SRAM clock lead | at most 0.5 ns at ss and ff | 0.559 ns at ss on port 1 of LR table 2 and 0.536 ns on port 0 of LR table 0 (fail); met at ff | `make check-sram-clock` on the final database |
-| RC correlation | 200 worst setup paths within 5% at global route | 179 within 5%, worst +8.37%, mean 2.69% (fails) | `make rc-fit` |
-| Stage margins | within 0.25 ns of sign-off, never optimistic | with margins 0.20, 0.45 and 0 ns: placement 0.021 ns and clock tree 0.070 ns above sign-off (optimistic, fail), global route 0.119 ns below | `make stage-margins` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN on run `trial3`: 27 checks passed, DRC and LVS clean, open clocks and electrical; own checks failing on the SRAM clock lead, the RC fit and the stage margins (signoff/pending) | `make signoff` |
+| SRAM clock lead | at most 0.5 ns at ss and ff | 0.577 ns at ss on port 1 of LR table 0 and 0.544 ns on port 1 of LR table 2 (fail); met at ff, 0.174 ns at most | `make check-sram-clock` on the final database |
+| RC correlation | 200 worst setup paths within 5% at global route | 177 within 5%, worst +8.17%, mean 2.36% (fails) | `make rc-fit` |
+| Stage margins | within 0.25 ns of sign-off, never optimistic | with margins 0.30, 0.60 and 0 ns: placement 0.042 ns and clock tree 0.020 ns below sign-off (pass), global route 0.029 ns above (optimistic, fails) | `make stage-margins` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS on run `trial4` under a copy of the configuration that named its folder: 29 checks passed, DRC and LVS clean; own checks failing on the SRAM clock lead, the RC fit and the stage margins, so the block is not signed off (signoff/pending) | `make signoff` |
 
 The cell count depends on the mapping. Synthesis maps for delay with many small cells (0.376 mm2 of standard cells, close to the plan's 0.40 mm2), and `LANES` stays at 16 because fewer lanes cannot meet the latency and the interval.
 
@@ -60,7 +62,7 @@ This runs the function checks (`signoff run signoff/congaree_trg.toml --only loc
 | `make rc-fit` | per-layer RC for met1 to met4 fitted to this block's extraction, and the 200-path comparison at global route |
 | `make stage-margins` | setup WNS after placement, clock tree and global route against sign-off's |
 
-Each own check has a target ending in `-fails` that runs it on a bad input from tests/cases/, where it must fail (`make check-driven-fails` shows the repair stage's stop on a net without a driver). The sign-off figures above are those of run `trial3`, without the repair on the routed database (signoff/pending).
+Each own check has a target ending in `-fails` that runs it on a bad input from tests/cases/, where it must fail (`make check-driven-fails` shows the repair stage's stop on a net without a driver). The sign-off figures above are those of run `trial4`, without the repair on the routed database (signoff/pending). Release 1.0 has not been made: `signoff run --release` has not been run, and the own checks above still fail.
 
 ## Layout
 
