@@ -8,7 +8,7 @@ The function is given in doc/ (Congaree-TRG specification, Congaree-TRG interfac
 
 `make signoff` builds one database, the flow's own from the RTL to GDS, and signs it off. The clock fixes run in the clock-tree stage (gates levelled on the port registers, a twin buffer beside each far flip-flop and each flip-flop hung on a trunk net, SRAM clock feeds chosen after those edits by timing the best candidates, with twins for far feeds), the scan ports get their buffers at stitching, a buffer stands beside every SRAM input and read-data pin, and the repair after antenna repair runs at the start of detailed routing. Each of placement, clock tree and global route has a setup margin (runs/closure.rst, doc/flow.rst).
 
-Run `trial4` (the flow of the commit that records it, RTL of commit 20974dd) went from the placement of a rebuild of commit 58ea86d to GDS, and `signoff run signoff/congaree_trg.toml --record` on it gives the result in runs/signoff.csv. On a copy of the configuration that named its folder, sign-off gave SIGNOFF PASS with 29 checks passed: setup +0.020 ns at ss, hold +0.066 ns at ff, DRC and LVS clean, no slew, capacitance or clock-pin slew miss. **The block is not signed off**: three of the project's own checks fail on that database (SRAM clock lead at ss, 0.577 ns against 0.5; RC fit, 177 of 200 paths within 5%; stage margins, global route 0.029 ns optimistic), and the repair stage on the routed database does not converge (signoff/pending). The flow of run `trial4` has not been run as one `make signoff` from a clean checkout to the end: a clean clone repeated its clock-tree and global-route stages line for line and was stopped in detailed routing. A rebuild of commit 58ea86d in an emptied build folder repeated run `trial3` figure for figure.
+Run `trial4` (the flow of the commit that records it, RTL of commit 20974dd) went from the placement of a rebuild of commit 58ea86d to GDS, and `signoff run signoff/congaree_trg.toml --record` on it gives the result in runs/signoff.csv. Renamed to results `base`, it gave SIGNOFF PASS with 29 checks passed: setup +0.020 ns at ss, hold +0.066 ns at ff, DRC and LVS clean, no slew, capacitance or clock-pin slew miss. **The block is not signed off**: three of the project's own checks fail on that database (SRAM clock lead at ss, 0.577 ns against 0.5; RC fit, 177 of 200 paths within 5%; stage margins, global route 0.029 ns optimistic), and the repair stage on the routed database does not converge (signoff/pending). The flow of run `trial4` has not been run as one `make signoff` from a clean checkout to the end: a clean clone repeated its clock-tree and global-route stages line for line and was stopped in detailed routing. A rebuild of commit 58ea86d in an emptied build folder repeated run `trial3` figure for figure.
 
 ## Targets and results
 
@@ -32,7 +32,7 @@ Figures come from run `trial4` (RTL of commit 20974dd) unless another source is 
 | SRAM clock lead | at most 0.5 ns at ss and ff | 0.577 ns at ss on port 1 of LR table 0 and 0.544 ns on port 1 of LR table 2 (fail); met at ff, 0.174 ns at most | `make check-sram-clock` on the final database |
 | RC correlation | 200 worst setup paths within 5% at global route | 177 within 5%, worst +8.17%, mean 2.36% (fails) | `make rc-fit` |
 | Stage margins | within 0.25 ns of sign-off, never optimistic | with margins 0.30, 0.60 and 0 ns: placement 0.042 ns and clock tree 0.020 ns below sign-off (pass), global route 0.029 ns above (optimistic, fails) | `make stage-margins` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS on run `trial4` under a copy of the configuration that named its folder: 29 checks passed, DRC and LVS clean; own checks failing on the SRAM clock lead, the RC fit and the stage margins, so the block is not signed off (signoff/pending) | `make signoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS on run `trial4` (as results `base`): 29 checks passed, DRC and LVS clean; own checks failing on the SRAM clock lead, the RC fit and the stage margins, so the block is not signed off (signoff/pending) | `make signoff` |
 
 The cell count depends on the mapping. Synthesis maps for delay with many small cells (0.376 mm2 of standard cells, close to the plan's 0.40 mm2), and `LANES` stays at 16 because fewer lanes cannot meet the latency and the interval.
 
