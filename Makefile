@@ -23,7 +23,8 @@ STAGE_INPUTS_macro_place := flow/macro_place.tcl flow/regions.tcl
 STAGE_INPUTS_place := flow/scan_stitch.tcl
 STAGE_INPUTS_detail_place := flow/tie_padding.tcl
 STAGE_INPUTS_cts := flow/pre_cts.tcl flow/sram_pin_buffers.tcl flow/post_cts.tcl flow/clock_edits.tcl flow/tie_padding.tcl constraints/func.sdc
-STAGE_INPUTS_grt := flow/pre_global_route.tcl flow/post_global_route.tcl flow/pre_detail_route.tcl flow/tie_padding.tcl
+STAGE_INPUTS_grt := flow/pre_global_route.tcl flow/post_global_route.tcl flow/pre_detail_route.tcl flow/sram_lead_trim.tcl \
+	flow/tie_padding.tcl
 STAGE_INPUTS_finish := $(FLOW_BUILD)/platform/sky130hd/fill.json
 STAGE_SECTION_synth := design|synthesis
 STAGE_SECTION_floorplan := floorplan

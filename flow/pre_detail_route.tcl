@@ -5,10 +5,13 @@
 # with EST-0104 (inconsistent parasitics state), even a fresh estimate (runs trial2 and trial4),
 # so the repair runs here, in a new session on the saved global routes: design repair, then
 # timing repair to the global-route stage's margin, each legalized and routed again
-# incrementally, then antenna repair of the nets that changed.
+# incrementally, then antenna repair of the nets that changed. The SRAM clock leads are trimmed
+# on the global routes first (flow/sram_lead_trim.tcl), so that the repair sees the read paths
+# with their final clocks.
 source $::env(FLOW_DIR)/pre_global_route.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/sram_lead_trim.tcl
 repair_design_helper
 global_route -start_incremental
 detailed_placement

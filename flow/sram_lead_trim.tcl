@@ -1,0 +1,120 @@
+# SRAM clock leads on the global routes
+# The clock-tree stage chooses each SRAM clock feed on placement wires (flow/post_cts.tcl). On the
+# routed database of run trial4 the far feeds (600 to 900 um) led their capture flip-flops by 0.2 to
+# 0.3 ns more than at that choice, and two ports ended over the 0.5 ns limit at ss (0.577 and
+# 0.544 ns). Here the leads are measured again on the global routes, and a port that leads by more
+# than the target gets a clock buffer between its feed and its own SRAM clock buffer, one a round,
+# for up to three rounds. Each buffer delays that SRAM port's clock alone; the read paths of the
+# port lose what its lead loses, and the timing repair that follows sees them.
+# Sourced from flow/pre_detail_route.tcl with global-route parasitics estimated.
+
+set trim_target 0.15
+set trim_rounds 3
+set trim_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
+
+# the same measures as flow/post_cts.tcl, which runs in another session
+proc trim_sta_pin {iterm} {
+  return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc trim_rise_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    return ""
+  }
+  return $arrival
+}
+
+# latest rising clock arrival at the flip-flops that capture a port's read data
+proc trim_capture_arrival {iterm} {
+  set port [string index [[$iterm getMTerm] getName] end]
+  set latest ""
+  foreach endpoint [get_fanout -from [get_pins "[[$iterm getInst] getName]/dout$port*"] -endpoints_only -flat] {
+    foreach pin [get_pins -of_objects [$endpoint instance]] {
+      if {![get_property $pin is_register_clock]} {
+        continue
+      }
+      set arrival [trim_rise_arrival $pin]
+      if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+        set latest $arrival
+      }
+    }
+  }
+  return $latest
+}
+
+# each SRAM clock buffer with the macro clock pin it drives
+proc trim_ports {} {
+  set ports {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sram_clock_buffer_* [$inst getName]]} {
+      continue
+    }
+    set pin ""
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+        set pin $iterm
+      }
+    }
+    if {$pin eq ""} {
+      utl::error FLW 962 "[$inst getName] drives no SRAM clock pin"
+    }
+    lappend ports [list $inst $pin]
+  }
+  if {![llength $ports]} {
+    utl::error FLW 963 "no SRAM clock buffer in the design"
+  }
+  return $ports
+}
+
+proc trim_lead {pin} {
+  set capture [trim_capture_arrival $pin]
+  set clock [trim_rise_arrival [trim_sta_pin $pin]]
+  if {$capture eq "" || $clock eq ""} {
+    utl::error FLW 964 "no clock arrival to measure the lead of [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  }
+  return [expr {$capture - $clock}]
+}
+
+set trim_added 0
+report_worst_slack -max
+for {set round 0} {$round <= $trim_rounds} {incr round} {
+  set over {}
+  foreach port [trim_ports] {
+    lassign $port buffer pin
+    set lead [trim_lead $pin]
+    set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    utl::info FLW 961 [format "%s: lead %.3f ns on the global routes, round %d" $name $lead $round]
+    if {$lead > $trim_target} {
+      lappend over $buffer
+    }
+  }
+  if {![llength $over] || $round == $trim_rounds} {
+    break
+  }
+  global_route -start_incremental
+  foreach buffer $over {
+    set input [$buffer findITerm A]
+    set feed [$input getNet]
+    set name sram_clock_delay_$trim_added
+    incr trim_added
+    set delay [odb::dbInst_create [ord::get_db_block] $trim_master $name]
+    lassign [$buffer getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    $net setSigType CLOCK
+    [$delay findITerm A] connect $feed
+    [$delay findITerm X] connect $net
+    $input disconnect
+    $input connect $net
+  }
+  global_connect
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+if {[llength $over]} {
+  utl::warn FLW 965 "[llength $over] SRAM clock ports still lead by more than $trim_target ns after $trim_rounds rounds"
+}
+utl::info FLW 966 "$trim_added SRAM clock delay buffers added"
