@@ -130,6 +130,26 @@ views:
 views-read:
 	$(VIEW_READ) --views $(VIEW_DIR) --logs $(VIEW_DIR)/read
 
+# figures of the integration notes from the views, the final database and the sign-off report
+# (flow/integration_figures.py); the same views with one pin moved off the die edge must fail
+INTEGRATION_RUN ?= $(shell git rev-parse --short HEAD)
+INTEGRATION_FIGURES = python3 flow/integration_figures.py --run $(INTEGRATION_RUN) --odb $(VIEW_ODB) \
+	--report $(SIGNOFF_OUT)/report.json --scan-chains $(FLOW_REPORTS)/scan_chains.txt \
+	--platform $(FLOW_BUILD)/platform/sky130hd
+
+.PHONY: integration-figures integration-figures-fails
+integration-figures:
+	$(INTEGRATION_FIGURES) --views $(VIEW_DIR) --out build/integration/figures.txt
+
+integration-figures-fails:
+	rm -rf build/integration/bad_views && mkdir -p build/integration/bad_views
+	for view in $(abspath $(VIEW_DIR))/congaree_trg_*; do ln -s $$view build/integration/bad_views/; done
+	sed '/^  PIN hit0_valid$$/,/^  END hit0_valid$$/s/RECT  0 /RECT  5 /' $(VIEW_DIR)/congaree_trg.lef \
+	  > build/integration/bad_views/congaree_trg.lef
+	! $(INTEGRATION_FIGURES) --views build/integration/bad_views --out build/integration/bad.txt \
+	  | tee build/integration/bad.log
+	grep -q "^INTEGRATION FIGURES FAIL: pin hit0_valid is not on an edge" build/integration/bad.log
+
 # the read-back must reject a copy of the views with the ss parasitics cut in half and the ff
 # timing model left out, and pass the twelve others
 views-fails:
@@ -216,7 +236,7 @@ stage-margins-fails:
 signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
-	for check in views check-sram-clock check-floorplan scan-flush four-state four-state-fails four-state-netlist-fails check-driven-fails rc-fit rc-fit-fails stage-margins stage-margins-fails; do \
+	for check in views integration-figures integration-figures-fails check-sram-clock check-floorplan scan-flush four-state four-state-fails four-state-netlist-fails check-driven-fails rc-fit rc-fit-fails stage-margins stage-margins-fails; do \
 	  $(MAKE) --no-print-directory $$check SCAN_ODB=$(SIGNOFF_RESULTS)/6_final.odb || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
