@@ -10,7 +10,7 @@
 
 set trim_target 0.15
 set trim_rounds 3
-set trim_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
 
 # the same measures as flow/post_cts.tcl, which runs in another session
 proc trim_sta_pin {iterm} {
@@ -76,6 +76,13 @@ proc trim_lead {pin} {
   return [expr {$capture - $clock}]
 }
 
+# the resizer's buffer insertion legalizes through the detailed placer, which needs its rows
+# set up in this session first (a floating-point exception otherwise)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 set trim_added 0
 report_worst_slack -max
 for {set round 0} {$round <= $trim_rounds} {incr round} {
@@ -92,24 +99,15 @@ for {set round 0} {$round <= $trim_rounds} {incr round} {
   if {![llength $over] || $round == $trim_rounds} {
     break
   }
-  global_route -start_incremental
   foreach buffer $over {
-    set input [$buffer findITerm A]
-    set feed [$input getNet]
+    lassign [$buffer getLocation] x y
     set name sram_clock_delay_$trim_added
     incr trim_added
-    set delay [odb::dbInst_create [ord::get_db_block] $trim_master $name]
-    lassign [$buffer getLocation] x y
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
-    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
-    $net setSigType CLOCK
-    [$delay findITerm A] connect $feed
-    [$delay findITerm X] connect $net
-    $input disconnect
-    $input connect $net
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [trim_sta_pin [$buffer findITerm A]] \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name $name -net_name ${name}_net
   }
-  global_connect
+  global_route -start_incremental
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
