@@ -48,6 +48,48 @@ times the half-perimeter, but its total wire length is 4.48 m against 3.72 m, so
 taken up without a run of its own through detailed routing. The detours stay open, with their effect on the
 global-route estimate of a few read-data nets.
 
+A second look, on run ``trial4``'s global routes (results ``base``, ``5_1_grt.odb``), read the
+capacity and usage that the router stores for each gcell, and routed that database again from
+scratch in sessions of one thread, once as it stands and once with all seven macros moved 0.2 um
+down. The gcell grid is 6.9 um from the die origin. flow/regions.tcl sets each SRAM's top edge
+0.8 um above a multiple of 6.9 um, and the macros' obstructions on met1 to met4 end 0.62 um inside
+that edge, so they reach 0.18 um into the gcell row that holds the top-edge pins. The router takes
+that row as the obstruction's last and closes every met2 and met4 exit upward out of it.
+
+.. list-table:: Upward exits out of the top-edge row of four macros (``5_1_grt.odb`` of run ``trial4``)
+   :header-rows: 1
+
+   * - Macro
+     - Free met2 tracks
+     - Free met4 tracks
+   * - LR table 4
+     - 0 of 1,080
+     - 8 of 540
+   * - weight RAM 0
+     - 2 of 1,515
+     - 7 of 757
+   * - LR table 2
+     - 18 of 1,080
+     - 10 of 540
+   * - LR table 3
+     - 13 of 1,065
+     - 5 of 532
+
+One row further up 350 to 700 tracks are free. A pin net whose one exit track is taken runs along
+the edge row on met3 to an open column, at times past the end of the macro. Bottom-edge pins are
+not affected. With the macros 0.2 um lower every SRAM pin net came within two gcells of its
+half-perimeter, with no overflow, and the guide of LR table 2's ``dout1[16]`` net fell from 41 to
+14 um (17 um routed). The guide-origin option of the router only offsets the written guides and
+left the route unchanged, and layer or region adjustments only remove capacity, so the fix is in
+the floorplan: SRAM top edges 0.53 to 0.62 um above a multiple of 6.9 um. It has not been run
+through the flow, since it changes the floorplan and with it every later stage.
+
+The fix reaches only part of the RC fit's misses. Of the paths outside 5% on run ``trial4``, five
+start at LR table 2's ``dout1[16]`` (estimated at 11.4 fF against 4.7 fF extracted). Sixteen
+start at LR table 3's ``dout0[0]``, a bottom-edge pin without a detour whose net is estimated
+right (5.3 fF both ways). Their error builds up in lookup 3's logic, where short nets are estimated
+10 to 80% high because the estimate adds the wire from each pin to its gcell's centre.
+
 Clocks in the clock-tree stage
 ------------------------------
 
