@@ -81,13 +81,13 @@ route: flow-stamps
 final: flow-stamps
 	$(ORFS) final
 
-# repair on the routed database (flow/eco.tcl), written as results eco: SRAM clock feeds and
-# repair on the extracted parasitics, only the changed nets routed again, then fill, reports and
+# repair on the routed database (flow/eco.tcl), written as results eco: repair on the extracted
+# parasitics, only the changed nets routed again, then fill, reports and
 # GDS. A stamp of the scripts and the routed database lets a rerun skip the stage when neither
 # changed.
 ECO_VARIANT := eco
 ECO_RESULTS := $(FLOW_BUILD)/results/sky130hd/congaree_trg/$(ECO_VARIANT)
-ECO_INPUTS := flow/eco.tcl flow/eco_edits.tcl flow/check_driven.tcl flow/extract_corners.tcl flow/tie_padding.tcl \
+ECO_INPUTS := flow/eco.tcl flow/check_driven.tcl flow/extract_corners.tcl flow/tie_padding.tcl \
 	constraints/func.sdc flow/config.mk
 eco: route
 	@mkdir -p $(ECO_RESULTS) $(FLOW_STAMPS)

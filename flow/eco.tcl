@@ -9,7 +9,6 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
 
 # parasitics
 # The kit's extraction rules, maximum for the slow corner and minimum for the fast one, as sign-off
@@ -50,132 +49,6 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-# nets whose pins change without a change of cell
-set rewired {}
-proc rewire {iterm net} {
-  set old [$iterm getNet]
-  if {$old ne "NULL"} {
-    dict set ::rewired [$old getName] 1
-  }
-  $iterm disconnect
-  $iterm connect $net
-  dict set ::rewired [$net getName] 1
-}
-
-proc tree_buffer {inst} {
-  return [regexp {^sky130_fd_sc_hd__(clk)?buf_\d+$} [[$inst getMaster] getName]]
-}
-proc clock_gate {inst} {
-  return [string match *dlclkp* [[$inst getMaster] getName]]
-}
-
-# nets below the root that only tree buffers reach, with no clock gate on the way; the SRAM clock
-# buffers and their feeds are no part of it
-proc register_tree {root} {
-  set found {}
-  set nets [list $root]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [tree_buffer $inst] && ![string match sram_clock_* [$inst getName]]} {
-        set output [[$inst getFirstOutput] getNet]
-        if {$output ne "NULL"} {
-          lappend nets $output
-          lappend found $output
-        }
-      }
-    }
-  }
-  return $found
-}
-
-proc sta_pin {iterm} {
-  return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-proc rise_arrival {pin} {
-  set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-    return ""
-  }
-  return $arrival
-}
-
-proc distance {a b} {
-  lassign [$a getLocation] ax ay
-  lassign [$b getLocation] bx by
-  return [expr {abs($ax - $bx) + abs($ay - $by)}]
-}
-
-# The input pin that a branch is fed at: the tree builder's delay buffers ahead of a gate, and an
-# SRAM feed buffer, count as part of the branch.
-proc branch_head {iterm} {
-  while 1 {
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {delaybuf_\d+_|^sram_clock_feed_} [[$driver getInst] getName]]} {
-      return $iterm
-    }
-    set iterm [[$driver getInst] findITerm A]
-  }
-}
-
-# nets below an input pin, through buffers and gates
-proc downstream {iterm} {
-  set found {}
-  set nets [list [[[$iterm getInst] getFirstOutput] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {$net eq "NULL" || [dict exists $found [$net getName]]} {
-      continue
-    }
-    dict set found [$net getName] 1
-    foreach load [$net getITerms] {
-      set inst [$load getInst]
-      if {[$load isInputSignal] && ([tree_buffer $inst] || [clock_gate $inst])} {
-        lappend nets [[$inst getFirstOutput] getNet]
-      }
-    }
-  }
-  return $found
-}
-
-# the register tree net within reach whose arrival at the driver's output, plus the branch's own
-# delay, comes closest to the target; among those within 20 ps, the nearest. Nets below the head,
-# the delay chains ahead of gates and nets more than 50 ps ahead of the target are left out, the
-# last so that no port leads its capture flip-flops by over 0.45 ns.
-proc choose_feed {head inst target delay reach} {
-  set best ""
-  set below [downstream $head]
-  foreach net [register_tree [$::block findNet clk]] {
-    set driver [$net getFirstOutput]
-    if {[dict exists $below [$net getName]] || [string match *delaybuf_* [[$driver getInst] getName]]} {
-      continue
-    }
-    set far [distance [$driver getInst] $inst]
-    if {$far > $reach} {
-      continue
-    }
-    set arrival [rise_arrival [sta_pin $driver]]
-    if {$arrival eq ""} {
-      continue
-    }
-    if {$arrival + $delay < $target - 0.05} {
-      continue
-    }
-    set miss [expr {abs($arrival + $delay - $target)}]
-    if {$best eq "" || $miss < [lindex $best 0] - 0.02 || ($miss < [lindex $best 0] + 0.02 && $far < [lindex $best 2])} {
-      set best [list $miss $net $far [expr {$arrival + $delay - $target}]]
-    }
-  }
-  return $best
-}
-
-
-# SRAM clock feeds, chosen again on the extracted timing
-source $::env(FLOW_DIR)/eco_edits.tcl
 
 # repair
 # Repair works on the extracted parasitics, and the resizer estimates only the nets it changes,
@@ -186,9 +59,11 @@ source $::env(FLOW_DIR)/eco_edits.tcl
 est::set_parasitics_src placement
 remove_fillers
 global_route -start_incremental
-repair_design -cap_margin 20 -slew_margin 20 -verbose
-repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+# The flow before this stage has repaired with its own margins, so this one takes only what
+# extraction shows: design misses without margin, setup within 30 ps and hold within 20 ps.
+repair_design -verbose
+repair_timing -setup -setup_margin 0.03 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 0.02 -verbose
 source $::env(FLOW_DIR)/check_driven.tcl
 check_driven
 
@@ -214,7 +89,7 @@ foreach inst $locked {
 utl::info FLW 938 "[llength $placed] new or resized cells legalized"
 
 # nets whose pins were added, resized, moved or rewired lose their wires
-set touched $rewired
+set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
