@@ -68,8 +68,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # and 0.52 ns (trial3) above sign-off, so it repairs to a margin of 0.60 ns. Global routing, whose
 # estimate was below sign-off in trial3, took none in run trial4, where its estimate after the
 # repair that follows antenna repair read +0.049 ns against a sign-off of +0.020 ns: 0.029 ns
-# optimistic. It now takes 0.08 ns, near three times that. The tree and global routing repair to
-# their margin.
+# optimistic. At a margin of 0.08 ns (run trial5) it read +0.105 ns against a sign-off of
+# -0.004 ns, 0.109 ns optimistic, and the one path that sign-off failed (weight RAM 1 into the
+# register file) had stood above the margin there. It now takes 0.15 ns. The tree and global
+# routing repair to their margin.
 export STAGE_MARGIN_PLACE = 0.30
 
 # the pins are placed with the floorplan, so the flow skips the placement without pins and the
@@ -103,7 +105,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
-export STAGE_MARGIN_GRT = 0.08
+export STAGE_MARGIN_GRT = 0.15
 
 # finish
 export USE_FILL = 1
