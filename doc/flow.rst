@@ -189,6 +189,43 @@ The kit's SRAM inputs carry an antenna gate area of 0.06 um2 (see Technology set
 1. The global-route stage's design repair works with a slew margin of 20% and a capacitance margin of 20% (flow/pre_global_route.tcl, flow/config.mk), so that the diodes and the detailed router's longer wires have room.
 2. A second repair runs after antenna repair, in the session that starts detailed routing (flow/pre_detail_route.tcl): design repair and timing repair on the saved global routes, each legalized and routed again incrementally, and then antenna repair of the nets that changed. It cannot run in the session that placed the diodes: there every resizer command after ``repair_antennas``, a fresh ``estimate_parasitics`` included, stops with EST-0104 (inconsistent parasitics state), as seen in runs trial2 and trial4. On run trial4's global routes the second repair found 42 slew misses (up to 1.90 ns at ss) and one capacitance miss on nets with diode strings, and fixed them with 41 resized cells and 6 buffers, for 93 more diodes.
 
+SRAM clock leads on the global routes
+-------------------------------------
+
+Every SRAM clock pin has a clock buffer of its own beside it, fed from the register tree. The clock-tree stage chooses each feed on placement wires (flow/post_cts.tcl). On run trial4 the routed leads at ss came out 0.04 ns below to 0.325 ns above those on its global routes, and two ports ended over the 0.5 ns limit (0.577 and 0.544 ns) after 0.410 and 0.380 ns on the global routes. The clock wires of the tree are estimated late at global route and the long feeds early, and no single correction fits both.
+
+The repair session at the start of detailed routing therefore measures each lead again on the global routes before it repairs (flow/sram_lead_trim.tcl). A port that leads by more than 0.15 ns gets a ``sky130_fd_sc_hd__clkbuf_2`` between its feed and its own buffer, inserted by the resizer, one a round for up to three rounds. The target leaves the 0.5 ns limit the largest difference seen (0.325 ns) and 25 ps more. One stage delays a port's clock by 0.17 to 0.2 ns at ss. Each stage takes the same time from the port's read paths, and the timing repair that follows sees them. Buffers made directly in the database left the estimator in a state in which that repair stopped with EST-0104, which is why the resizer inserts them.
+
+.. list-table:: Worst SRAM clock lead at ss, routed (``make check-sram-clock``)
+   :header-rows: 1
+
+   * - Macro
+     - Run trial4 (ns)
+     - Run trial5 (ns)
+   * - LR table 0
+     - 0.577
+     - 0.209
+   * - LR table 1
+     - 0.262
+     - 0.167
+   * - LR table 2
+     - 0.544
+     - 0.215
+   * - LR table 3
+     - 0.475
+     - 0.301
+   * - LR table 4
+     - 0.214
+     - 0.207
+   * - weight RAM 0
+     - 0.279
+     - 0.123
+   * - weight RAM 1
+     - 0.059
+     - 0.057
+
+Run trial5 added ten stages on seven ports. At ff every lead stays under 0.08 ns.
+
 Taking the flow up
 ------------------
 

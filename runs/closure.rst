@@ -469,3 +469,105 @@ It wrote runs/signoff.csv. runs/worst_paths_trial4.txt holds the worst setup pat
 RAM 1's read data into the register file, +0.020 ns) and the worst hold path at ff (+0.066 ns).
 The project's own checks on the same database are those of the section above: the SRAM clock
 lead, the RC fit and the stage margins fail, so the block is not signed off.
+
+SRAM leads trimmed on the global routes (run ``trial5``)
+--------------------------------------------------------
+
+Run ``trial5`` (flow of commit 942be65) went from run ``trial4``'s clock-tree database, which the
+flow's tree stage has not changed since, through GDS. Two changes act there:
+
+1. flow/sram_lead_trim.tcl measures every SRAM clock lead again on the global routes, at the start
+   of the repair after antenna repair, and puts a ``clkbuf_2`` ahead of each port's own buffer
+   while the port leads by more than 0.15 ns (doc/flow.rst, SRAM clock leads on the global
+   routes). The first attempt made the buffers straight in the database, and the design repair
+   after them stopped:
+
+   .. code-block:: text
+
+      [INFO FLW-0966] 10 SRAM clock delay buffers added
+      repair_design -verbose -cap_margin 20 -slew_margin 20 -match_cell_footprint
+      [ERROR EST-0104] inconsistent parasitics state
+
+   The resizer now inserts them (``insert_buffer``), after a legalization that sets up the
+   detailed placer, without which ``insert_buffer`` stopped on a floating-point exception.
+2. Global-route stage margin 0.08 ns, near three times run ``trial4``'s optimism of 0.029 ns.
+
+.. code-block:: text
+
+   [INFO FLW-0961] u_lr_table0/u_macro/clk1: lead 0.410 ns on the global routes, round 0
+   [INFO FLW-0961] u_lr_table0/u_macro/clk1: lead 0.240 ns on the global routes, round 1
+   [INFO FLW-0961] u_lr_table0/u_macro/clk1: lead 0.070 ns on the global routes, round 2
+   [INFO FLW-0966] 10 SRAM clock delay buffers added
+
+``make check-sram-clock`` passes on the routed database at ss (worst 0.301 ns, LR table 3 port 1)
+and ff (0.074 ns), the first pass of review finding R8 on a routed database. Sign-off under a copy
+of the configuration that named the run's folder:
+
+.. code-block:: text
+
+   FAIL  slack        44 of 45 items passed
+           fail setup/func/ss_100C_1v60: -0.004469 ns (at least 0), u_weight_ram1/u_macro/dout0[10] to u_register_file/core_rdata[10]$_SDFFE_PN0P_/D; 1 of 12312 endpoints miss, by 0.004469 ns in all
+   SIGNOFF FAIL trial5 (not signed off): 28 passed; failed: slack, record; not applicable: frozen, rebuilt, levels, faults
+
+The record check fails only because runs/signoff.csv has no row under the copy's name. DRC, LVS,
+electrical (19 of 19) and clocks (16 of 16) pass.
+
+.. list-table:: Run ``trial5`` against run ``trial4``
+   :header-rows: 1
+
+   * - Figure
+     - ``trial4``
+     - ``trial5``
+   * - setup WNS at ss
+     - +0.020 ns
+     - -0.004 ns, one endpoint (fails)
+   * - hold WNS at ff
+     - +0.066 ns
+     - +0.061 ns
+   * - port skew
+     - 0.436 ns
+     - 0.432 ns
+   * - power
+     - 86.48 mW
+     - 86.54 mW (estimate)
+   * - SRAM lead at ss, worst
+     - 0.577 ns (fails)
+     - 0.301 ns (passes)
+   * - RC fit
+     - 177 of 200, worst +8.17%
+     - 175 of 200, worst +7.99%, mean 2.56% (fails)
+   * - global route against sign-off, less its margin
+     - +0.029 ns (fails)
+     - +0.105 - 0.080 - (-0.004) = +0.029 ns (fails)
+   * - scan flush
+     - passes
+     - passes, 8 chains, 1,521 shift cycles
+
+The failing path is a half-cycle read of weight RAM 1 carried through ten wire buffers to the
+register file's read multiplexer, where a ``nand3_4`` drives 142 fF. The global-route stage put
+it above its 0.08 ns margin, so neither repair touched it, and it ended 0.109 ns lower at
+sign-off. The global-route margin is therefore raised to 0.15 ns (commit dbc55fd).
+
+A clean clone of commit 942be65 with an empty build folder ran ``make signoff`` alongside. Its
+clock-tree stage repeated run ``trial4``'s 89 ``FLW`` lines, and its global-route stage and the
+repair after antenna repair repeated run ``trial5``'s repair, trim and antenna lines (68 lines).
+
+Repair on the routed database of run ``trial5``
+-----------------------------------------------
+
+The ECO stage (flow/eco.tcl) now repairs only what extraction shows: design misses without margin,
+setup within 30 ps and hold within 20 ps, with the SRAM feed choice on the routed database taken
+out. On run ``trial5``'s routed database its timing equalled sign-off's, and the edit was small:
+
+.. code-block:: text
+
+   [INFO FLW-0934] before slow: setup WNS -0.004 ns, TNS -0.00 ns, hold WNS 0.241 ns
+   [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0043] Swapped pins on 1 instances.
+   [INFO FLW-0935] 2 nets to route again
+   [ERROR DRT-1231] Pin u_frame_input0/beat0\[22\]$_DFF_PN0_/RESET_B does not have access point
+   [WARNING FLW-0940] detailed route found no access on 1 pins, their nets are routed again: net6408
+
+Detailed routing stopped on the same reset pin as in the earlier attempts, which no edit touched.
+Once the reset net behind it lost its wires, the second route reached 14,984 violations by 60% of
+its first pass and was stopped. The ECO stage stays out of ``make signoff``.

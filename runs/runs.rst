@@ -336,3 +336,23 @@ One row per run of the flow that decided something. Setup figures are at ss_100C
      - 0
      - 4.2101e6 um2 die, 52,195 cells
      - SRAM feeds after the clock edits, trunk twins, repair after antenna repair
+   * - trial5
+     - same
+     - GDS from trial4's clock-tree database (flow of 942be65: SRAM leads trimmed on the global routes, global-route margin 0.08 ns); sign-off fails on one endpoint
+     - -0.004
+     - -0.00
+     - +0.061
+     - 0
+     - 0
+     - 4.2101e6 um2 die, 52,195 cells
+     - SRAM leads trimmed on the global routes
+   * - eco on trial5
+     - same
+     - repair on the routed database (1 cell resized, 2 nets); detailed route stopped on DRT-1231 and diverged (14,984 violations), stopped
+     - -0.004 before
+     - not judged
+     - +0.062 before
+     - not run
+     - not run
+     - not recorded
+     - Repair on the routed database of run trial5
