@@ -1,8 +1,8 @@
 ECO on the routed database
 ==========================
 
-The ECO stage (``make eco``, flow/eco.tcl with flow/eco_edits.tcl and flow/eco_repair.tcl) starts
-from the routed database of variant ``base`` and writes variant ``eco``. Every trial below started
+The ECO stage (``make eco``, flow/eco.tcl, at the time with flow/eco_edits.tcl and
+flow/eco_repair.tcl, which were removed later) starts from the routed database of variant ``base`` and writes variant ``eco``. Every trial below started
 from the routed database of run ``base`` (commit 0d18d23, RTL of 20974dd), with the slow and fast
 SPEF that the kit's maximum and minimum extraction rules gave for it: setup -0.133 ns (TNS
 -0.28 ns) at ss, hold -0.004 ns at ff, as the stage's own timing reads them. SRAM timing rests on
