@@ -506,7 +506,7 @@ Every macro has a 10 um placement halo, and the rows are cut and tapped around i
 
 The power grid carries VDD and VSS. The standard-cell rows have 0.48 um met1 rails. Above them lie vertical met4 straps (1.6 um wide, 27.14 um pitch) and horizontal met5 straps (1.6 um wide, 27.2 um pitch), in which VDD and VSS alternate every half pitch. Via stacks join the met4 straps to the rails and the met5 straps to met4. Both layers run to the die edge, where they form the supply pins of the block. The met4 straps stop short of the macros. The met5 straps cross the macros and are joined to the met4 sides of the supply ring of each macro. Signals are routed on met1 to met4, and met5 is closed to signals.
 
-Both clocks enter at the middle of the south gap, ``clk`` at x = 733.5 um. The clock tree is built from ``clkbuf`` and ``clkinv`` cells only. The SRAM clock pins are held to the capture flip-flops of their read data as given in Memories. After the clock tree is built the constraints are read again, so that the port budgets count from the built tree.
+Both clocks enter at the middle of the south gap, ``clk`` at x = 733.5 um. The clock tree is built from ``clkbuf`` and ``clkinv`` cells only. The SRAM clock pins are held to the capture flip-flops of their read data as given in SRAM clock arrival. Each has a clock buffer of its own, whose feed from the register tree is chosen after the tree is built, and whose lead is trimmed on the global routes by clock buffer stages ahead of it. After the clock tree is built the constraints are read again, so that the port budgets count from the built tree.
 
 At the floorplan stage of the base build 5,917 flip-flops are replaced by scan flip-flops. After global placement the chains are stitched by location. The flip-flops of each clock are split into columns by x, and each chain runs up one column and down the next, so that both of its ends lie toward the scan pins in the south gap. The two stages of a synchronizer are kept together, and falling-edge flip-flops lead their chain. In the placement stage of the base build chains 0 to 6 hold 832 or 833 ``clk`` flip-flops each and chain 7 holds the 88 ``reg_clk`` flip-flops.
 

@@ -105,6 +105,15 @@ Own checks
    * - setup WNS after placement, clock tree and global route against sign-off's
      - ``make stage-margins``
      - a sign-off report with a setup WNS of -3 ns (``make stage-margins-fails``)
+   * - hand-off views read back by the tools that use them
+     - ``make views``
+     - a copy with the ss parasitics cut in half and the ff timing model left out (``make views-fails``)
+   * - integration figures from the views and the sign-off report
+     - ``make integration-figures``
+     - a copy of the views whose LEF moves one pin off the die edge (``make integration-figures-fails``)
+   * - every net with a load has a driver, in the repair on the routed database
+     - flow/check_driven.tcl in ``make eco``
+     - the routed database with the output of one buffer disconnected (``make check-driven-fails``)
 
 The scan shift simulation was also run on the final database of run ``base`` and passed on all eight chains (1,521 shift cycles). The SRAM clock check was run on that database too, with the kit's extraction rules, and failed there on port 1 of LR table 3 (a lead of 0.672 ns at ss). On that run the sign-off tool ran the testbench on the synthesized and the final netlist (check gatesim), from three random starts and from all ones, and every run passed.
 
