@@ -571,3 +571,29 @@ out. On run ``trial5``'s routed database its timing equalled sign-off's, and the
 Detailed routing stopped on the same reset pin as in the earlier attempts, which no edit touched.
 Once the reset net behind it lost its wires, the second route reached 14,984 violations by 60% of
 its first pass and was stopped. The ECO stage stays out of ``make signoff``.
+
+One make signoff from a clean checkout (commit 942be65)
+-------------------------------------------------------
+
+A clone of commit 942be65 with an empty build folder ran ``make signoff`` once, at seven flow
+threads, alongside runs ``trial5`` and ``trial6`` on the same machine. The flow reached GDS in
+2.5 hours, sign-off ended 43 minutes later and the own checks 21 minutes after that. Every stage
+repeated the runs it follows: the tree stage run ``trial4``'s 89 ``FLW`` lines, and sign-off,
+the RC fit and the stage margins run ``trial5``'s figures exactly.
+
+.. code-block:: text
+
+   fail setup/func/ss_100C_1v60: -0.004469 ns (at least 0), u_weight_ram1/u_macro/dout0[10] to u_register_file/core_rdata[10]$_SDFFE_PN0P_/D; 1 of 12312 endpoints miss, by 0.004469 ns in all
+   SIGNOFF FAIL congaree_trg (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults
+   SRAM clock lead at slow, limit 0.5 ns: PASS
+   SRAM clock lead at fast, limit 0.5 ns: PASS
+   SCAN FLUSH PASS: 8 chains, 1521 shift cycles
+   paths 200, within 5%: 175, worst error +7.99%, mean absolute error 2.56%
+   4_cts          +0.000    -0.004      +0.004  FAIL
+   5_1_grt_repaired     +0.025    -0.004      +0.030  FAIL
+
+The views (14 of 14 read back), the integration figures, the four-state runs and every failing
+input of the own checks behaved as they should. The one setup miss is the path of run ``trial5``.
+At global route it read +0.230 ns. The net that the register file's ``nand3_4`` drives was
+estimated at 113 fF and extracted at 142 fF, which cost 0.12 ns, ten wire buffers lost about
+0.01 ns each, and the macro's clock came 0.06 ns later than estimated.

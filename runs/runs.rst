@@ -356,3 +356,13 @@ One row per run of the flow that decided something. Setup figures are at ss_100C
      - not run
      - not recorded
      - Repair on the routed database of run trial5
+   * - clean942, one make signoff from a clean clone of 942be65
+     - same
+     - make signoff end to end, 7 threads, beside runs trial5 and trial6: GDS in 2.5 hours, all in 3.6 hours; repeated run trial5 exactly
+     - -0.004
+     - -0.00
+     - +0.061
+     - 0
+     - 0
+     - 4.2101e6 um2 die, 52,195 cells
+     - One make signoff from a clean checkout (commit 942be65)
