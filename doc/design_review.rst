@@ -52,8 +52,8 @@ The table gives each failing case with its severity, its fix and the testbench r
    * - R8
      - A macro clocked more than 1 ns before its capture flip-flops passes static timing while capturing undefined read data.
      - serious
-     - Each SRAM clock pin must arrive at most 0.5 ns before its capture flip-flops at the slow and fast corners, checked by a script on the built clock tree.
-     - SRAM clock check (``make check-sram-clock``) on the clock-tree database, run so far on an earlier netlist
+     - Each SRAM clock pin must arrive at most 0.5 ns before its capture flip-flops at the slow and fast corners. The flow chooses each feed after the tree is built and trims the leads on the global routes, and a script checks them on the routed database.
+     - SRAM clock check (``make check-sram-clock``) at ss and ff on the routed database of the final run, in ``make signoff``
    * - R9
      - Three table macros and a weight macro do not fit one row of the core.
      - serious

@@ -202,29 +202,37 @@ The repair session at the start of detailed routing therefore measures each lead
    * - Macro
      - Run trial4 (ns)
      - Run trial5 (ns)
+     - Run trial6 (ns)
    * - LR table 0
      - 0.577
      - 0.209
+     - 0.189
    * - LR table 1
      - 0.262
      - 0.167
+     - 0.198
    * - LR table 2
      - 0.544
      - 0.215
+     - 0.182
    * - LR table 3
      - 0.475
      - 0.301
+     - 0.457
    * - LR table 4
      - 0.214
      - 0.207
+     - 0.185
    * - weight RAM 0
      - 0.279
      - 0.123
+     - 0.146
    * - weight RAM 1
      - 0.059
      - 0.057
+     - 0.079
 
-Run trial5 added ten stages on seven ports. At ff every lead stays under 0.08 ns.
+Run trial5 added ten stages on seven ports and run trial6 nine on six. LR table 3 port 1 in run trial6 stood at 0.143 ns on the global routes, just under the target, and ended at 0.457 ns routed, 0.314 ns higher, so the target has little room to spare. At ff every lead stays under 0.12 ns.
 
 Taking the flow up
 ------------------

@@ -597,3 +597,57 @@ input of the own checks behaved as they should. The one setup miss is the path o
 At global route it read +0.230 ns. The net that the register file's ``nand3_4`` drives was
 estimated at 113 fF and extracted at 142 fF, which cost 0.12 ns, ten wire buffers lost about
 0.01 ns each, and the macro's clock came 0.06 ns later than estimated.
+
+Global-route margin 0.15 ns (run ``trial6``)
+--------------------------------------------
+
+Run ``trial6`` (flow of commit dbc55fd) went from run ``trial5``'s clock-tree database through
+GDS with the global-route stage margin at 0.15 ns. Both global-route repairs now worked on a few
+endpoints, and the trim added nine stages on six ports. Its results were renamed to ``base`` and
+signed off under signoff/congaree_trg.toml.
+
+.. code-block:: text
+
+   repair_timing -setup_margin 0.15 -hold_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
+   [INFO RSZ-0094] Found 3 endpoints with setup violations.
+   [INFO FLW-0966] 9 SRAM clock delay buffers added
+   PASS  slack        45 of 45 items passed
+   FAIL  antenna      0 of 1 items passed
+           fail nets: 1 nets break an antenna rule: hold_wdata[12] on met1 at place7170/A (ratio 1530.82, at most 400.00)
+
+Setup is met again (+0.005 ns at ss, hold +0.063 ns at ff), and so is the SRAM clock lead at ss
+(worst 0.457 ns, LR table 3 port 1) and ff (0.111 ns). One net breaks the antenna rule. The
+detailed router's antenna loop met the same net in all five of its rounds and added one diode each
+time, and the flow's own check after the loop still reported it:
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 1 net violations.
+   [INFO ANT-0001] Found 1 pin violations.
+   Net: hold_wdata\[12\]
+     Pin:   u_register_file/_1714_/A (sky130_fd_sc_hd__nor2_1)
+
+The block is therefore not signed off on this run either. The net carries the register port's
+write data to the register file across the middle band, and the fix belongs to the antenna
+repair after global routing (a jumper or a layer change on its long met1 run), which has not been
+made. Run ``trial4`` stays the latest database that sign-off passed, and the integration notes
+keep its figures.
+
+.. list-table:: Own checks on run ``trial6``
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - SRAM clock lead
+     - passes, 0.457 ns at ss (LR table 3 port 1), 0.111 ns at ff
+   * - scan flush
+     - passes, 8 chains, 1,521 shift cycles
+   * - RC fit
+     - 178 of 200 within 5%, worst +7.11%, mean 2.95% (fails)
+   * - stage margins (sign-off +0.005 ns)
+     - placement -0.027 ns and clock tree -0.005 ns (pass), global route +0.234 - 0.150 = +0.084 ns, 0.079 ns optimistic (fails)
+
+The global-route estimate stays optimistic by far more than before, because its repair now lifts
+the estimated paths while the routed delay of the paths it works on is not lifted as much. A
+margin that covers it would be the target of the same repair, so the margin alone cannot close
+the check. The RC correlation has to be fixed first.

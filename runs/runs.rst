@@ -366,3 +366,13 @@ One row per run of the flow that decided something. Setup figures are at ss_100C
      - 0
      - 4.2101e6 um2 die, 52,195 cells
      - One make signoff from a clean checkout (commit 942be65)
+   * - trial6
+     - same
+     - GDS from trial5's clock-tree database (flow of dbc55fd, global-route margin 0.15 ns); signed off as results base; one antenna net fails
+     - +0.005
+     - 0.00
+     - +0.063
+     - 0
+     - 0
+     - 4.2101e6 um2 die, 52,195 cells
+     - Global-route margin 0.15 ns (run trial6)
