@@ -148,7 +148,7 @@ Each of placement, clock tree and global route estimates setup slack before the 
      - repair after the tree (flow/post_cts.tcl), ``make stage-margins``
    * - ``STAGE_MARGIN_GRT``
      - global route (5_1_grt_repaired)
-     - 0.00
+     - 0.15
      - repair after global routing and after antenna repair (flow/pre_global_route.tcl, flow/pre_detail_route.tcl), ``make stage-margins``
 
 ``make stage-margins`` (flow/stage_margins.py) times each stage's database at ss in an OpenSTA session of its own, with the functional constraints, the platform's RC values and the parasitics that the flow estimates at that stage: placement wires with ideal clocks after placement, placement wires with propagated clocks after the tree, and global-route wires after global route. The global-route database is the one repaired after antenna repair (``5_1_grt_repaired.odb``, written by flow/pre_detail_route.tcl). It compares the result less the stage's margin with the setup WNS of the sign-off report at ss_100C_1v60 and fails when a stage is optimistic or more than 0.25 ns pessimistic. It also fails when the sign-off report judged a database of another run.
@@ -179,7 +179,33 @@ The margins were derived from run trial3 (sign-off +0.057 ns, margins 0.20, 0.45
      - +0.029
      - fails (optimistic)
 
-The global-route margin would need 0.03 ns or more. Since it is the target of that stage's repairs, the new value has to be judged on a run of its own, which has not been made.
+The global-route margin was then raised to 0.08 ns (run trial5) and to 0.15 ns (run trial6), each a run of its own, since the margin is also the target of that stage's repairs:
+
+.. list-table:: Global route against sign-off
+   :header-rows: 1
+
+   * - Run
+     - Margin (ns)
+     - Estimated WNS (ns)
+     - Sign-off WNS (ns)
+     - Estimate less margin, against sign-off (ns)
+   * - trial4
+     - 0
+     - +0.049
+     - +0.020
+     - +0.029
+   * - trial5
+     - 0.08
+     - +0.105
+     - -0.004
+     - +0.029
+   * - trial6
+     - 0.15
+     - +0.234
+     - +0.005
+     - +0.079
+
+The repair lifts the estimated slack of the paths it works on by more than their routed slack, so the estimate stays optimistic whatever the margin, and the check still fails. On run trial5 the one failing path read +0.230 ns at global route and -0.004 ns at sign-off, because a net that a ``nand3_4`` drives was estimated at 113 fF and extracted at 142 fF. The margin of 0.15 ns brought setup back (+0.005 ns on run trial6), and the check waits for the RC correlation. Placement and the clock tree pass on all three runs.
 
 Antenna repair and the repair after it
 --------------------------------------
