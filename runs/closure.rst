@@ -651,3 +651,11 @@ The global-route estimate stays optimistic by far more than before, because its 
 the estimated paths while the routed delay of the paths it works on is not lifted as much. A
 margin that covers it would be the target of the same repair, so the margin alone cannot close
 the check. The RC correlation has to be fixed first.
+
+``signoff run signoff/congaree_trg.toml --release`` ran on the same database:
+
+.. code-block:: text
+
+   SIGNOFF FAIL congaree_trg (not signed off): 29 passed; failed: antenna; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.0 is not made.

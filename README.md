@@ -37,7 +37,7 @@ Figures come from run `trial6` (flow of commit dbc55fd, RTL of commit 20974dd) u
 | Stage margins | within 0.25 ns of sign-off, never optimistic | with margins 0.30, 0.60 and 0.15 ns: placement 0.027 ns and clock tree 0.005 ns below sign-off (pass), global route 0.079 ns above (optimistic, fails) | `make stage-margins` |
 | Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC, each read back | 14 views, each read back (VIEW PASS) | `make views` |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL on run `trial6`: 28 checks passed, antenna failed on one net (signoff/pending); SIGNOFF PASS on run `trial4` (29 checks) | `signoff run` |
-| Release 1.0 | `signoff run --release` passes | not made; `signoff run --release` was started on run `trial6` and had not finished when these records were written | `signoff run --release` |
+| Release 1.0 | `signoff run --release` passes | not made; `signoff run --release` on run `trial6`: SIGNOFF FAIL, 29 passed, antenna failed | `signoff run --release` |
 
 The cell count depends on the mapping. Synthesis maps for delay with many small cells (0.376 mm2 of standard cells, close to the plan's 0.40 mm2), and `LANES` stays at 16 because fewer lanes cannot meet the latency and the interval.
 
@@ -68,7 +68,7 @@ This runs the function checks (`signoff run signoff/congaree_trg.toml --only loc
 | `make rc-fit` | per-layer RC for met1 to met4 fitted to this block's extraction, and the 200-path comparison at global route |
 | `make stage-margins` | setup WNS after placement, clock tree and global route against sign-off's |
 
-Each own check has a target ending in `-fails` that runs it on a bad input, where it must fail (`make check-driven-fails` shows the repair stage's stop on a net without a driver). Release 1.0 has not been made, since items stay open (signoff/pending).
+Each own check has a target ending in `-fails` that runs it on a bad input, where it must fail (`make check-driven-fails` shows the repair stage's stop on a net without a driver). Release 1.0 has not been made: `signoff run signoff/congaree_trg.toml --release` on run `trial6` gave SIGNOFF FAIL (29 passed, antenna failed), and items stay open (signoff/pending).
 
 ## Layout
 
