@@ -118,3 +118,5 @@ Own checks
 The scan shift simulation and the SRAM clock check were also run on the final databases of runs ``trial4`` to ``trial7``, with the kit's extraction rules for the clock check. The scan shift passed on all eight chains of each (1,521 shift cycles). The clock check failed on run ``trial4`` (LR table 0 port 1 led by 0.577 ns at ss) and passed on runs ``trial5``, ``trial6`` and ``trial7`` (0.301, 0.457 and 0.482 ns at worst at ss). On those runs the sign-off tool ran the testbench on the synthesized and the final netlist (check gatesim), from three random starts and from all ones, and every run passed.
 
 Both four-state runs fail when the resets never act: every output and the eight control signals checked inside the slice stay unknown (518 of 518 samples on the netlist). An earlier testbench declared the resets low, and Icarus passed that value through the netlist's cell wiring at time 0, which cleared every flip-flop with a reset and hid a missing reset on the netlist. The resets now have no declared value. The bad run skips both resets together, so a reset that is missing in one domain only is not tested, and only the synthesized netlist before scan insertion is run.
+
+The release run, ``signoff run signoff/congaree_trg.toml --release`` on run ``trial7``'s database at commit 6c6dbd4, passed every check that ``signoff`` makes, among them the bench, coverage, mutants, gate-level simulation and RTL-to-netlist equivalence, with the release bars and the recorded figures (SIGNOFF PASS, 30 checks; runs/signoff_release.txt). The project's own RC fit and global-route stage margin fail on that database and stay listed in signoff/pending.

@@ -730,8 +730,8 @@ Own checks on the same database: scan flush passes (8 chains, 1,521 shift cycles
 gives 14 VIEW PASS, ``make integration-figures`` passes (runs/integration_trial7.txt), the RC fit
 fails (173 of 200, runs/rc_correlation.rst) and the stage margins fail on global route only
 (placement -0.029 ns, clock tree -0.007 ns, global route +0.008 ns against sign-off's +0.007 ns).
-``signoff run --release`` refuses to run until the recorded figures are committed, and it has not
-been run on this database, so release 1.0 is not made.
+``signoff run --release`` refuses to run until the recorded figures are committed, so it was run
+once they were (section Release 1.0).
 
 One ``make signoff`` from a clean clone of commit 40aaba4 (empty build folder, 7 threads) ran end
 to end beside these runs and repeated run ``trial7`` figure for figure (setup +0.007153 ns, hold
@@ -749,3 +749,26 @@ which nothing failed any more, and runs/signoff.csv still held run ``trial6``'s 
 Both are corrected from commit 5bbf5c6 on. Its own checks gave the same results as on run
 ``trial7``: SRAM lead, scan flush, four-state, views and integration figures pass, and each
 ``-fails`` target failed as it must; RC fit and stage margins fail.
+
+
+Release 1.0 (run ``trial7`` at commit 6c6dbd4)
+--------------------------------------------------
+
+``signoff run signoff/congaree_trg.toml -j 8 --release`` ran on results ``base`` (run ``trial7``)
+from commit 6c6dbd4 with a clean working tree, from 13:26 to 14:07 UTC on 2026-12-23. It applies
+the release bars, under which nothing may be open, and compares the figures with those recorded in
+runs/signoff.csv. Its last line (the whole output is in runs/signoff_release.txt):
+
+.. code-block:: text
+
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS congaree_trg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Figures of the release run: setup +0.007153 ns (func, ss_100C_1v60), hold +0.042681 ns (func and
+shift, ff_n40C_1v95), port skew 0.433 ns, 0 DRC and router violations, LVS and antenna clean,
+static IR drop 0.047% (0.84 mV), power 86.58 mW under the sustained workload, die 4,210,128 um2.
+Setup, IR drop and power involve the typical-only SRAM views and are estimates. Release 1.0 is
+commit 6c6dbd4 with the database of run ``trial7``. The rows of signoff/pending are the project's
+own (RC fit, global-route stage margin, ``make eco``), outside what ``signoff`` judges, and stay
+open after the release.

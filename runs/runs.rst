@@ -396,3 +396,13 @@ One row per run of the flow that decided something. Setup figures are at ss_100C
      - 0
      - 4.2101e6 um2 die, 52,195 cells
      - Antenna repair at a ratio margin of 50% (run trial7)
+   * - release 1.0, signoff run --release on results base (run trial7) at commit 6c6dbd4
+     - same
+     - sign-off only, 8 threads, 41 minutes; SIGNOFF PASS with 30 checks (record and goals included); release 1.0
+     - +0.007
+     - 0.00
+     - +0.043
+     - 0
+     - 0
+     - 4.2101e6 um2 die, 52,195 cells
+     - Release 1.0 (run trial7 at commit 6c6dbd4); runs/signoff_release.txt

@@ -4,17 +4,19 @@ Congaree-TRG is one slice of a Level-1 trigger ASIC for a drift chamber. It take
 
 ![Routed layout of run trial7: SRAM outlines, met2, met3 and the met4 and met5 straps (make picture)](runs/routed.png)
 
-The function is given in doc/ (Congaree-TRG specification, Congaree-TRG interface, integration notes, design review, verification, flow reference). The RTL is frozen at commit 20974dd. The latest run of the flow, `trial7`, passes sign-off (SIGNOFF PASS). **The block is not fully closed:** two of the project's own checks, the RC fit and the global-route stage margin, still fail, `make eco` does not converge, and release 1.0 has not been made (signoff/pending).
+The function is given in doc/ (Congaree-TRG specification, Congaree-TRG interface, integration notes, design review, verification, flow reference). The RTL is frozen at commit 20974dd.
+
+**Release 1.0 is commit 6c6dbd4** with the database of run `trial7`: `signoff run signoff/congaree_trg.toml --release` on it gave SIGNOFF PASS with 30 checks (runs/signoff_release.txt, runs/closure.rst, section Release 1.0). **The block is not fully closed:** two of the project's own checks, the RC fit and the global-route stage margin, still fail on that database, and `make eco` does not converge (signoff/pending). Sign-off by `signoff` does not judge these three, so they stay open beside the release.
 
 `make signoff` builds one database, the flow's own from the RTL to GDS, and signs it off. The clock fixes run in the clock-tree stage (gates levelled on the port registers, a twin buffer beside each far flip-flop and each flip-flop hung on a trunk net, SRAM clock feeds chosen after those edits by timing the best candidates), the scan ports get their buffers at stitching, a buffer stands beside every SRAM input and read-data pin, and the repair after antenna repair runs at the start of detailed routing, after the SRAM clock leads have been trimmed on the global routes. Each of placement, clock tree and global route has a setup margin (doc/flow.rst, runs/closure.rst).
 
-Run `trial7` (flow of commit 40aaba4, antenna repair at a ratio margin of 50% on the global routes, from run `trial6`'s clock-tree database) is the latest run of the flow to GDS. Renamed to results `base` and signed off with `signoff run signoff/congaree_trg.toml --record` at commit 5bbf5c6, it gave SIGNOFF PASS with 29 checks: setup +0.007 ns at ss, hold +0.043 ns at ff, no DRC, LVS or antenna violation (runs/signoff.csv, runs/worst_paths_trial7.txt). On the same database the SRAM clock lead passes (0.482 ns at ss), the scan flush passes, and `make views` gives 14 VIEW PASS. The RC fit (173 of 200 within 5%) and the global-route stage margin (0.008 ns optimistic) fail.
+Run `trial7` (flow of commit 40aaba4, antenna repair at a ratio margin of 50% on the global routes, from run `trial6`'s clock-tree database) is the released database. Renamed to results `base` and signed off with `signoff run signoff/congaree_trg.toml --record` at commit 5bbf5c6, it gave SIGNOFF PASS with 29 checks: setup +0.007 ns at ss, hold +0.043 ns at ff, no DRC, LVS or antenna violation (runs/signoff.csv, runs/worst_paths_trial7.txt). The release run at commit 6c6dbd4 repeated these figures and passed the release bars and the recorded figures as well. On the same database the SRAM clock lead passes (0.482 ns at ss), the scan flush passes, and `make views` gives 14 VIEW PASS. The RC fit (173 of 200 within 5%) and the global-route stage margin (0.008 ns optimistic) fail.
 
 One `make signoff` from a clean clone of commit 40aaba4 with an empty build folder ran end to end in under three hours and repeated run `trial7` figure for figure (setup +0.007153 ns, hold +0.042681 ns, same cell area and endpoints). Its verdict was SIGNOFF FAIL only because that commit still listed the antenna row in signoff/pending, under which nothing failed any more, and held run `trial6`'s recorded figures; both were corrected in the following commits, and no clean `make signoff` of the corrected commit has been run.
 
 ## Targets and results
 
-Figures come from run `trial7` (flow of commit 40aaba4, RTL of commit 20974dd) unless another source is named. Every figure that involves an SRAM macro rests on typical-only models and is an estimate.
+Figures come from the release run on run `trial7` (commit 6c6dbd4; flow of commit 40aaba4, RTL of commit 20974dd) unless another source is named. Every figure that involves an SRAM macro rests on typical-only models and is an estimate.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -28,17 +30,16 @@ Figures come from run `trial7` (flow of commit 40aaba4, RTL of commit 20974dd) u
 | Antenna | no net over the kit's ratio | none (run `trial6` had one, fixed by the antenna margin, runs/closure.rst) | `signoff run`, check antenna |
 | DRC and LVS | no violation, every pin and port on its net | 0 DRC violations, LVS clean with the SRAMs as black boxes | `signoff run`, checks drc and lvs |
 | Static IR drop | 3% per rail, 5 mW per SRAM | 0.047% (0.84 mV), passed (estimate) | `signoff run`, check ir |
-| Clock skew at the ports | 0.5 ns at most | 0.436 ns; clock-pin slew within 150 ps at tt on every pin | `signoff run`, check clocks |
+| Clock skew at the ports | 0.5 ns at most | 0.433 ns; clock-pin slew within 150 ps at tt on every pin | `signoff run`, check clocks |
 | Coverage | 90% of lines and branches | passed | `signoff run`, check coverage |
 | Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30 and 20 of 20 caught; the survivor, a flag bit set during a clear that reaches no output, is argued in the verification summary | `signoff run`, check mutants |
 | Scan chains | eight, chain 7 on `reg_clk` alone | 833, 833, 833, 832, 833, 833, 832 and 88 flip-flops, each shifted through on the final database | `make scan-flush` |
 | SRAM clock lead | at most 0.5 ns at ss and ff | 0.482 ns at ss (LR table 3 port 1), 0.117 ns at ff (passes) | `make check-sram-clock` on the final database |
 | RC correlation | 200 worst setup paths within 5% at global route | 173 within 5%, worst +8.03%, mean 2.45% (fails; all misses start at SRAM read-data pins) | `make rc-fit` |
 | Stage margins | within 0.25 ns of sign-off, never optimistic | with margins 0.30, 0.60 and 0.15 ns: placement 0.029 ns and clock tree 0.007 ns below sign-off (pass), global route 0.008 ns above (optimistic, fails) | `make stage-margins` |
-| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC, each read back | 14 views, each read back (VIEW PASS) | `make picture` | the small layout picture runs/routed.png from the final GDS (flow/layout_picture.py, KLayout's Python module) |
-| `make views` |
+| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC, each read back | 14 views, each read back (VIEW PASS) | `make views` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS on run `trial7` (29 checks passed), recorded at commit 5bbf5c6 | `signoff run` |
-| Release 1.0 | `signoff run --release` passes | not made: `--release` needs the recorded figures committed first, and the release run on run `trial7` has not been run | `signoff run --release` |
+| Release 1.0 | `signoff run --release` passes | SIGNOFF PASS with 30 checks (record and goals included) at commit 6c6dbd4: release 1.0 | `signoff run --release` |
 
 The cell count depends on the mapping. Synthesis maps for delay with many small cells (0.376 mm2 of standard cells, close to the plan's 0.40 mm2), and `LANES` stays at 16 because fewer lanes cannot meet the latency and the interval.
 
@@ -66,10 +67,11 @@ This runs the function checks (`signoff run signoff/congaree_trg.toml --only loc
 | `make check-sram-clock` | SRAM clock pins against the flip-flops capturing their read data, at ss and ff |
 | `make scan-flush` | scan shift through every chain in Icarus |
 | `make four-state` | no unknown output or control state after reset, in Icarus, on the RTL and the synthesized netlist |
+| `make picture` | the small layout picture runs/routed.png from the final GDS (flow/layout_picture.py, KLayout's Python module) |
 | `make rc-fit` | per-layer RC for met1 to met4 fitted to this block's extraction, and the 200-path comparison at global route |
 | `make stage-margins` | setup WNS after placement, clock tree and global route against sign-off's |
 
-Each own check has a target ending in `-fails` that runs it on a bad input, where it must fail (`make check-driven-fails` shows the repair stage's stop on a net without a driver). Release 1.0 has not been made: `signoff run signoff/congaree_trg.toml --release` has not been run on run `trial7`, and items stay open (signoff/pending).
+Each own check has a target ending in `-fails` that runs it on a bad input, where it must fail (`make check-driven-fails` shows the repair stage's stop on a net without a driver). Release 1.0 is commit 6c6dbd4: `signoff run signoff/congaree_trg.toml --release` passed there on run `trial7`'s database. The project's own items in signoff/pending stay open.
 
 ## Layout
 
