@@ -772,3 +772,12 @@ Setup, IR drop and power involve the typical-only SRAM views and are estimates. 
 commit 6c6dbd4 with the database of run ``trial7``. The rows of signoff/pending are the project's
 own (RC fit, global-route stage margin, ``make eco``), outside what ``signoff`` judges, and stay
 open after the release.
+
+One ``make signoff`` from a fresh clone of commit 6c6dbd4 (empty build folder, empty HOME, flow at
+seven threads) ran from 13:26 to 16:54 UTC beside the release run. It built the database from the
+RTL and repeated run ``trial7`` figure for figure (setup +0.007153 ns, hold +0.042681 ns, cell area
+510,766 um2), and gave SIGNOFF PASS with 30 checks. Its own checks on that database: 14 VIEW PASS,
+integration figures, SRAM clock lead (0.482 ns at ss, 0.117 ns at ff), floorplan check, scan flush
+(8 chains) and four-state pass, and each ``-fails`` target failed on its bad input as it must. The
+RC fit (173 of 200) and the global-route stage margin (0.008 ns optimistic) fail, so ``make
+signoff`` exits with status 2 (runs/signoff_clean.txt).

@@ -406,3 +406,13 @@ One row per run of the flow that decided something. Setup figures are at ss_100C
      - 0
      - 4.2101e6 um2 die, 52,195 cells
      - Release 1.0 (run trial7 at commit 6c6dbd4); runs/signoff_release.txt
+   * - clean6c6, one make signoff from a clean clone of 6c6dbd4
+     - same
+     - make signoff end to end, 7 threads, empty build folder and HOME, in 3 h 28 min beside the release run and run trial8; repeated run trial7 exactly; SIGNOFF PASS with 30 checks; own checks pass except RC fit and global-route stage margin
+     - +0.007
+     - 0.00
+     - +0.043
+     - 0
+     - 0
+     - 4.2101e6 um2 die, 52,195 cells
+     - Release 1.0 (run trial7 at commit 6c6dbd4); runs/signoff_clean.txt

@@ -12,7 +12,7 @@ The function is given in doc/ (Congaree-TRG specification, Congaree-TRG interfac
 
 Run `trial7` (flow of commit 40aaba4, antenna repair at a ratio margin of 50% on the global routes, from run `trial6`'s clock-tree database) is the released database. Renamed to results `base` and signed off with `signoff run signoff/congaree_trg.toml --record` at commit 5bbf5c6, it gave SIGNOFF PASS with 29 checks: setup +0.007 ns at ss, hold +0.043 ns at ff, no DRC, LVS or antenna violation (runs/signoff.csv, runs/worst_paths_trial7.txt). The release run at commit 6c6dbd4 repeated these figures and passed the release bars and the recorded figures as well. On the same database the SRAM clock lead passes (0.482 ns at ss), the scan flush passes, and `make views` gives 14 VIEW PASS. The RC fit (173 of 200 within 5%) and the global-route stage margin (0.008 ns optimistic) fail.
 
-One `make signoff` from a clean clone of commit 40aaba4 with an empty build folder ran end to end in under three hours and repeated run `trial7` figure for figure (setup +0.007153 ns, hold +0.042681 ns, same cell area and endpoints). Its verdict was SIGNOFF FAIL only because that commit still listed the antenna row in signoff/pending, under which nothing failed any more, and held run `trial6`'s recorded figures; both were corrected in the following commits, and no clean `make signoff` of the corrected commit has been run.
+One `make signoff` from a fresh clone of commit 6c6dbd4, with an empty build folder and an empty HOME, ran end to end in 3 h 28 min and repeated run `trial7` figure for figure (setup +0.007153 ns, hold +0.042681 ns): SIGNOFF PASS with 30 checks. Of the project's own checks on that database, the views, integration figures, SRAM clock lead, floorplan check, scan flush and four-state check pass, and the RC fit and the global-route stage margin fail, so the command exits with status 2 (runs/signoff_clean.txt).
 
 ## Targets and results
 
