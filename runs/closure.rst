@@ -90,6 +90,68 @@ start at LR table 3's ``dout0[0]``, a bottom-edge pin without a detour whose net
 right (5.3 fF both ways). Their error builds up in lookup 3's logic, where short nets are estimated
 10 to 80% high because the estimate adds the wire from each pin to its gcell's centre.
 
+The floorplan fix was then run through the flow as run ``trial8``: flow/regions.tcl of commit
+6c6dbd4 with each SRAM top edge 0.6 um above a multiple of 6.9 um (0.02 um of the obstructions'
+row left below the gcell boundary), from the synthesized netlist of run ``trial7`` to GDS at seven
+threads in a variant of its own (3 h 10 min, 2 h 12 min of it in detailed routing beside two other
+runs). It was signed off under a copy of the sign-off configuration that named its results.
+
+.. list-table:: SRAM top edges 0.8 um (run ``trial7``) and 0.6 um (run ``trial8``) above the gcell grid
+   :header-rows: 1
+
+   * - Figure
+     - trial7 (0.8 um)
+     - trial8 (0.6 um)
+   * - global-route resource on met2 and met4 (tracks)
+     - 439,192 and 296,714
+     - 444,102 and 299,659
+   * - global-route wire length, overflow
+     - 3,735,611 um, 0
+     - 3,724,585 um, 0
+   * - paths from LR table 2's ``dout1[16]`` outside 5%
+     - 10
+     - 1
+   * - RC fit: within 5%, worst, mean absolute error
+     - 173 of 200, +8.03%, 2.45%
+     - 174 of 200, +11.71%, 2.72%
+   * - sign-off setup WNS at ss, hold WNS at ff
+     - +0.007 ns, +0.043 ns
+     - +0.186 ns, +0.069 ns
+   * - stage WNS less margin: placement, clock tree, global route
+     - -0.022, +0.000, +0.015 ns
+     - -0.166, +0.146, +0.001 ns
+   * - SRAM clock lead at ss (worst)
+     - 0.482 ns
+     - 0.345 ns
+   * - sign-off checks failing
+     - none
+     - electrical, clocks, routing
+
+The top-edge rows got their exits back (4,910 more met2 and 2,945 more met4 tracks), and the
+detour paths of LR table 2's ``dout1[16]`` fell from 10 misses to one. The RC fit did not improve:
+its 26 misses now start at LR table 3's ``dout1[16]`` (9), LR table 3's ``dout0[0]`` (7), the
+segment finder's ``g_layer[4].new_flags[0]`` register (5) and five single pins, all estimated
+high, so the second cause (short nets in the lookup logic estimated high at their pin wires) now
+carries most of the error; the nets of LR table 3's ``dout1[16]`` were not analysed in this run.
+Setup gained 0.179 ns at sign-off, and the global-route stage is now 0.185 ns below sign-off, but
+placement falls 0.352 ns below it, outside the 0.25 ns window, so the stage margins would still
+fail. Sign-off failed on three checks that run ``trial7`` passes:
+
+.. code-block:: text
+
+   FAIL  electrical   15 of 19 items passed
+           fail slew/func/ss_100C_1v60: 48 pins over; worst ANTENNA_13171/DIODE 1.518 ns (at most 1.5)
+           fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_slice_control/place6011/X 199.5 fF (at most 198.7)
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/tt_025C_1v80: 450.51 ps (at most 150), u_register_file/core_rdata[31]$_SDFFE_PN0P_/CLK; 9 of 5917 pins over
+   FAIL  routing      5 of 6 items passed
+           fail rules/Metal_Spacing/met4: 2 in .../routing/violations.txt: sram_pin_buffer_714_net at 1895.170 531.925 um
+
+Their causes were not traced in this session. The change is not taken up: flow/regions.tcl keeps
+the 0.8 um offset of the released run, and the RC fit stays open after three attempts (the grid
+origin and layer adjustments on run ``base``, the table refitted on each final run, and this
+floorplan change).
+
 Clocks in the clock-tree stage
 ------------------------------
 

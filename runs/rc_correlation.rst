@@ -73,7 +73,7 @@ All 27 misses start at an SRAM read-data pin: 16 at ``u_lr_table3/u_macro/dout0[
    1.096     4.670     5.010  +7.28%  u_lr_table2/u_macro/dout1[16] -> u_lr_lookup2/code[14]$_DFFE_PP_/D
    0.894     4.930     5.280  +7.10%  u_lr_table2/u_macro/dout1[16] -> u_lr_lookup2/code[4]$_DFFE_PP_/D
 
-The estimate is high on each of them, so they cost margin rather than hide a miss. One table for all nets cannot remove an error that belongs to one net's route: the causes (the global router's detours along the SRAM top edges, and short nets in lookup 3's logic that the estimate takes 10 to 80% high) are described in the closure records (runs/closure.rst, Global-route detours at macro pins), and the floorplan fix for the first has not been run. The target (all 200 within 5%) is not met, and the table is not taken into the flow (signoff/pending).
+The estimate is high on each of them, so they cost margin rather than hide a miss. One table for all nets cannot remove an error that belongs to one net's route: the causes (the global router's detours along the SRAM top edges, and short nets in lookup 3's logic that the estimate takes 10 to 80% high) are described in the closure records (runs/closure.rst, Global-route detours at macro pins). The floorplan fix for the first, run as run ``trial8``, removed the detours at LR table 2 but left 174 of 200 within 5% (worst +11.71%) and was not taken up. The target (all 200 within 5%) is not met, and the table is not taken into the flow (signoff/pending).
 
 The check fails as it must with met2's capacitance halved in the table (``make rc-fit-fails``).
 

@@ -14,6 +14,8 @@ Run `trial7` (flow of commit 40aaba4, antenna repair at a ratio margin of 50% on
 
 One `make signoff` from a fresh clone of commit 6c6dbd4, with an empty build folder and an empty HOME, ran end to end in 3 h 28 min and repeated run `trial7` figure for figure (setup +0.007153 ns, hold +0.042681 ns): SIGNOFF PASS with 30 checks. Of the project's own checks on that database, the views, integration figures, SRAM clock lead, floorplan check, scan flush and four-state check pass, and the RC fit and the global-route stage margin fail, so the command exits with status 2 (runs/signoff_clean.txt).
 
+Run `trial8` took the floorplan fix of the global-route detours at the SRAMs' top edges through the flow (top edges 0.6 um above the 6.9 um gcell grid in place of 0.8 um). It removed the detours and gained 0.179 ns of setup at sign-off, but left the RC fit at 174 of 200 and failed sign-off on electrical, clock slew and routing checks, so it was not taken up (runs/closure.rst, Global-route detours at macro pins).
+
 ## Targets and results
 
 Figures come from the release run on run `trial7` (commit 6c6dbd4; flow of commit 40aaba4, RTL of commit 20974dd) unless another source is named. Every figure that involves an SRAM macro rests on typical-only models and is an estimate.
