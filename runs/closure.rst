@@ -125,7 +125,7 @@ runs). It was signed off under a copy of the sign-off configuration that named i
      - 0.345 ns
    * - sign-off checks failing
      - none
-     - electrical, clocks, routing
+     - electrical, clocks, routing, drc (one met4 spacing)
 
 The top-edge rows got their exits back (4,910 more met2 and 2,945 more met4 tracks), and the
 detour paths of LR table 2's ``dout1[16]`` fell from 10 misses to one. The RC fit did not improve:
@@ -135,7 +135,7 @@ high, so the second cause (short nets in the lookup logic estimated high at thei
 carries most of the error; the nets of LR table 3's ``dout1[16]`` were not analysed in this run.
 Setup gained 0.179 ns at sign-off, and the global-route stage is now 0.185 ns below sign-off, but
 placement falls 0.352 ns below it, outside the 0.25 ns window, so the stage margins would still
-fail. Sign-off failed on three checks that run ``trial7`` passes:
+fail. Sign-off failed on four checks that run ``trial7`` passes (``record`` fails on the copy's name alone, which has no recorded row):
 
 .. code-block:: text
 
@@ -146,6 +146,9 @@ fail. Sign-off failed on three checks that run ``trial7`` passes:
            fail slew/func/tt_025C_1v80: 450.51 ps (at most 150), u_register_file/core_rdata[31]$_SDFFE_PN0P_/CLK; 9 of 5917 pins over
    FAIL  routing      5 of 6 items passed
            fail rules/Metal_Spacing/met4: 2 in .../routing/violations.txt: sram_pin_buffer_714_net at 1895.170 531.925 um
+   FAIL  drc          3 of 4 items passed
+           fail rule/m4.2: 1 of 'm4.2 : min. m4 spacing : 0.3um' at (1895.09, 531.92) in congaree_trg
+   SIGNOFF FAIL trial8 (not signed off): 25 passed; failed: routing, drc, clocks, electrical, record
 
 Their causes were not traced in this session. The change is not taken up: flow/regions.tcl keeps
 the 0.8 um offset of the released run, and the RC fit stays open after three attempts (the grid

@@ -418,11 +418,11 @@ One row per run of the flow that decided something. Setup figures are at ss_100C
      - Release 1.0 (run trial7 at commit 6c6dbd4); runs/signoff_clean.txt
    * - trial8
      - same
-     - GDS from run trial7's synthesized netlist with SRAM top edges 0.6 um above the gcell grid (flow/regions.tcl of 6c6dbd4 changed, not committed); signed off under a copy of the configuration: electrical, clocks and routing fail; RC fit 174 of 200; not taken up
+     - GDS from run trial7's synthesized netlist with SRAM top edges 0.6 um above the gcell grid (flow/regions.tcl of 6c6dbd4 changed, not committed); signed off under a copy of the configuration: SIGNOFF FAIL on electrical, clocks, routing and drc (one met4 spacing); RC fit 174 of 200; not taken up
      - +0.186
      - 0.00
      - +0.069
      - 0
-     - 2 met4 spacing (routing check)
+     - 1 (m4.2 spacing; 2 in the router's check)
      - 4.2101e6 um2 die, 52,195 cells
      - Global-route detours at macro pins

@@ -6,7 +6,7 @@ Congaree-TRG is one slice of a Level-1 trigger ASIC for a drift chamber. It take
 
 The function is given in doc/ (Congaree-TRG specification, Congaree-TRG interface, integration notes, design review, verification, flow reference). The RTL is frozen at commit 20974dd.
 
-**Release 1.0 is commit 6c6dbd4** with the database of run `trial7`: `signoff run signoff/congaree_trg.toml --release` on it gave SIGNOFF PASS with 30 checks (runs/signoff_release.txt, runs/closure.rst, section Release 1.0). **The block is not fully closed:** two of the project's own checks, the RC fit and the global-route stage margin, still fail on that database, and `make eco` does not converge (signoff/pending). Sign-off by `signoff` does not judge these three, so they stay open beside the release.
+**Release 1.0 is commit 6c6dbd4** with the database of run `trial7`: `signoff run signoff/congaree_trg.toml --release` on it gave SIGNOFF PASS with 30 checks (runs/signoff_release.txt, runs/closure.rst, section Release 1.0). **The block is not signed off against the project's own closure targets:** `signoff` passes it, but two of the project's own checks, the RC fit (after three attempts) and the global-route stage margin, still fail on that database, and `make eco` does not converge (signoff/pending). `signoff` does not judge these three, so they stay open beside the release.
 
 `make signoff` builds one database, the flow's own from the RTL to GDS, and signs it off. The clock fixes run in the clock-tree stage (gates levelled on the port registers, a twin buffer beside each far flip-flop and each flip-flop hung on a trunk net, SRAM clock feeds chosen after those edits by timing the best candidates), the scan ports get their buffers at stitching, a buffer stands beside every SRAM input and read-data pin, and the repair after antenna repair runs at the start of detailed routing, after the SRAM clock leads have been trimmed on the global routes. Each of placement, clock tree and global route has a setup margin (doc/flow.rst, runs/closure.rst).
 
@@ -14,7 +14,7 @@ Run `trial7` (flow of commit 40aaba4, antenna repair at a ratio margin of 50% on
 
 One `make signoff` from a fresh clone of commit 6c6dbd4, with an empty build folder and an empty HOME, ran end to end in 3 h 28 min and repeated run `trial7` figure for figure (setup +0.007153 ns, hold +0.042681 ns): SIGNOFF PASS with 30 checks. Of the project's own checks on that database, the views, integration figures, SRAM clock lead, floorplan check, scan flush and four-state check pass, and the RC fit and the global-route stage margin fail, so the command exits with status 2 (runs/signoff_clean.txt).
 
-Run `trial8` took the floorplan fix of the global-route detours at the SRAMs' top edges through the flow (top edges 0.6 um above the 6.9 um gcell grid in place of 0.8 um). It removed the detours and gained 0.179 ns of setup at sign-off, but left the RC fit at 174 of 200 and failed sign-off on electrical, clock slew and routing checks, so it was not taken up (runs/closure.rst, Global-route detours at macro pins).
+Run `trial8` took the floorplan fix of the global-route detours at the SRAMs' top edges through the flow (top edges 0.6 um above the 6.9 um gcell grid in place of 0.8 um). It removed the detours and gained 0.179 ns of setup at sign-off, but left the RC fit at 174 of 200 and failed sign-off on electrical, clock slew, routing and DRC checks (one met4 spacing), so it was not taken up (runs/closure.rst, Global-route detours at macro pins).
 
 ## Targets and results
 
