@@ -255,7 +255,19 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: ci ci-function ci-place ci-early ci-floorplan four-state four-state-fails four-state-netlist-fails
 
-ci: ci-function ci-early ci-floorplan four-state four-state-fails four-state-netlist-fails scan-flush scan-flush-fails
+# The function checks and the RTL's four-state check run beside the flow; the checks on the placed
+# design run side by side once placement is done. Output is kept together by target.
+ci:
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-jobs
+
+.PHONY: ci-jobs ci-netlist ci-scan
+ci-jobs: ci-function four-state-fails ci-early ci-floorplan ci-netlist ci-scan
+
+ci-netlist: ci-place
+	$(MAKE) --no-print-directory four-state four-state-netlist-fails
+
+ci-scan: ci-place
+	$(MAKE) --no-print-directory scan-flush scan-flush-fails
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
