@@ -9,7 +9,8 @@ export FLOW_HOME PDK_ROOT
 FLOW_CONFIG := $(CURDIR)/flow/config.mk
 FLOW_BUILD := build/flow
 FLOW_CORES ?= 7
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) NUM_CORES=$(FLOW_CORES)
+# the flow's own Makefile runs its steps one at a time, also under make -j (make ci)
+ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) NUM_CORES=$(FLOW_CORES)
 FLOW_RESULTS := $(FLOW_BUILD)/results/sky130hd/congaree_trg/base
 FLOW_REPORTS := $(FLOW_BUILD)/reports/sky130hd/congaree_trg/base
 FLOW_STAMPS := $(FLOW_BUILD)/stamps

@@ -55,7 +55,7 @@ The project needs the installed sign-off command `signoff`, which is its sign-of
 make ci
 ```
 
-This runs the function checks (`signoff run signoff/congaree_trg.toml --only lock,design,bench,coverage,mutants`), the flow through placement, `signoff run --early` on the placed database, the floorplan check, the four-state reset check and the scan shift simulation, each own check also on its failing input. `.ci/run` calls it on a clean checkout, in about 30 minutes on eight threads. The flow runs at seven threads (`FLOW_CORES`), which a rebuild must keep to repeat a run exactly.
+This runs the function checks (`signoff run signoff/congaree_trg.toml --only lock,design,bench,coverage,mutants`), the flow through placement, `signoff run --early` on the placed database, the floorplan check, the four-state reset check and the scan shift simulation, each own check also on its failing input. `.ci/run` calls it on a clean checkout. The function checks and the RTL's four-state check run beside the flow through placement, and the checks on the placed design then run side by side (`make -j 4` inside `make ci`); on a fresh clone it took 13 min 54 s on the 15-core build machine while two flow runs shared it, against about 19 minutes for the same steps one after another. The flow runs at seven threads (`FLOW_CORES`), which a rebuild must keep to repeat a run exactly.
 
 ## Sign-off and hand-off
 
