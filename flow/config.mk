@@ -70,8 +70,11 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # repair that follows antenna repair read +0.049 ns against a sign-off of +0.020 ns: 0.029 ns
 # optimistic. At a margin of 0.08 ns (run trial5) it read +0.105 ns against a sign-off of
 # -0.004 ns, 0.109 ns optimistic, and the one path that sign-off failed (weight RAM 1 into the
-# register file) had stood above the margin there. It now takes 0.15 ns. The tree and global
-# routing repair to their margin.
+# register file) had stood above the margin there. At 0.15 ns (runs trial6 and trial7) sign-off
+# read +0.005 and +0.007 ns while the global routes read +0.234 and +0.165 ns, so the path that
+# sign-off finds worst stood 0.16 to 0.23 ns above its routed slack at global route, beyond the
+# margin, and the repair never worked on it. Global routing now takes 0.30 ns, above that gap.
+# The tree and global routing repair to their margin.
 export STAGE_MARGIN_PLACE = 0.30
 
 # the pins are placed with the floorplan, so the flow skips the placement without pins and the
@@ -105,7 +108,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
-export STAGE_MARGIN_GRT = 0.15
+export STAGE_MARGIN_GRT = 0.30
 
 # finish
 export USE_FILL = 1
