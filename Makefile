@@ -200,9 +200,8 @@ check-floorplan-fails:
 place-timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl TIMING_STAGE=3_place
 
-# the database signed off: the flow's own; the repair on the routed database (make eco) does not
-# yet converge and is left out
-SIGNOFF_RESULTS = $(FLOW_RESULTS)
+# the database signed off: the flow's own, after the repair on the routed database (make eco)
+SIGNOFF_RESULTS = $(ECO_RESULTS)
 SIGNOFF_OUT = build/signoff/congaree_trg
 
 # per-layer resistance and capacitance fitted to this block's extraction, and the global-route
@@ -240,7 +239,7 @@ picture:
 # own checks on the final database, which all run even when one of them fails
 
 .PHONY: signoff
-signoff: final
+signoff: eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	for check in views integration-figures integration-figures-fails check-sram-clock check-floorplan scan-flush four-state four-state-fails four-state-netlist-fails check-driven-fails rc-fit rc-fit-fails stage-margins stage-margins-fails; do \

@@ -2,11 +2,11 @@ include = "signoff/congaree_trg.limits.toml"
 patience = 4
 design = "design.json"
 
-# the flow's final database (make final)
+# the flow's final database: the routed database after its last repair (make eco), with fill and GDS
 [files]
 synth = "build/flow/results/sky130hd/congaree_trg/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/congaree_trg/base/6_final.odb"
-gds = "build/flow/results/sky130hd/congaree_trg/base/6_final.gds"
+odb = "build/flow/results/sky130hd/congaree_trg/eco/6_final.odb"
+gds = "build/flow/results/sky130hd/congaree_trg/eco/6_final.gds"
 
 [[mode]]
 name = "func"
