@@ -115,8 +115,11 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_
 utl::info FLW 935 "[dict size $touched] nets to route again"
 
 # detailed route
-# The router can stop with DRT-1231 on pins of cells that no edit touched, once their neighbours'
-# wires change. The nets on those pins lose their wires too, and the route runs again.
+# The router can stop with DRT-1231 on pins of cells that no edit touched: it computes every pin's
+# access again, and a pin that the flow's router reached before its antenna loop placed a diode
+# beside it can have none left (run trial9: u_frame_input0/beat0[22]'s RESET_B, under
+# ANTENNA_11594 in the next row, with no edit at all). The nets on those pins lose their wires too,
+# and the route runs again. With no net to route, the stage does not route: the routed wires stand.
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -135,7 +138,11 @@ proc route_eco {} {
   }
   return 0
 }
-for {set attempt 0} {[route_eco]} {incr attempt} {
+set route_needed [expr {[dict size $touched] > 0}]
+if {!$route_needed} {
+  utl::info FLW 936 "no net lost its wires: detailed routing skipped"
+}
+for {set attempt 0} {$route_needed && [route_eco]} {incr attempt} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [exec cat $route_log]]
   set nets {}
   foreach {match pin} $pins {
@@ -161,7 +168,7 @@ for {set attempt 0} {[route_eco]} {incr attempt} {
   unroute $nets
   global_route -end_incremental
 }
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+for {set round 0} {$route_needed && $round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   if {[route_eco]} {
     utl::error FLW 951 "detailed route stopped after antenna repair, see $route_log"
