@@ -148,7 +148,7 @@ Each of placement, clock tree and global route estimates setup slack before the 
      - repair after the tree (flow/post_cts.tcl), ``make stage-margins``
    * - ``STAGE_MARGIN_GRT``
      - global route (5_1_grt_repaired)
-     - 0.15
+     - 0.30
      - repair after global routing and after antenna repair (flow/pre_global_route.tcl, flow/pre_detail_route.tcl), ``make stage-margins``
 
 ``make stage-margins`` (flow/stage_margins.py) times each stage's database at ss in an OpenSTA session of its own, with the functional constraints, the platform's RC values and the parasitics that the flow estimates at that stage: placement wires with ideal clocks after placement, placement wires with propagated clocks after the tree, and global-route wires after global route. The global-route database is the one repaired after antenna repair (``5_1_grt_repaired.odb``, written by flow/pre_detail_route.tcl). It compares the result less the stage's margin with the setup WNS of the sign-off report at ss_100C_1v60 and fails when a stage is optimistic or more than 0.25 ns pessimistic. It also fails when the sign-off report judged a database of another run.
@@ -209,8 +209,15 @@ The global-route margin was then raised to 0.08 ns (run trial5) and to 0.15 ns (
      - +0.165
      - +0.007
      - +0.008
+   * - trial9
+     - 0.30
+     - +0.324
+     - +0.043
+     - -0.019
 
 The repair lifts the estimated slack of the paths it works on by more than their routed slack, so the estimate stays optimistic whatever the margin, and the check still fails. On run trial5 the one failing path read +0.230 ns at global route and -0.004 ns at sign-off, because a net that a ``nand3_4`` drives was estimated at 113 fF and extracted at 142 fF. The margin of 0.15 ns brought setup back (+0.005 ns on run trial6), and the check waits for the RC correlation. On run trial7, with the same margin and more antenna diodes placed on the global routes, the repaired global routes read +0.165 ns and sign-off +0.007 ns, so the stage is 8 ps optimistic and the check still fails, by less. Placement and the clock tree pass on all four runs (run trial7: placement 0.029 ns and the tree 0.007 ns below sign-off).
+
+In runs trial5 to trial7 the path that sign-off found worst (weight RAM 1's read data into the register file's ``core_rdata``) stood 0.16 to 0.23 ns above its routed slack at global route, above the margin, so the repair never worked on it. Run trial9 raised the margin to 0.30 ns, above that gap: the global-route repair then worked on 14 endpoints, ``core_rdata[10]`` among them, sign-off rose to +0.043 ns, and all three stages pass (placement 0.065 ns, the tree 0.043 ns and global route 0.019 ns below sign-off). The margin of 0.30 ns holds while sign-off stays between +0.024 and +0.228 ns, the narrower window being placement's (its estimate less margin is -0.022 ns).
 
 Antenna repair and the repair after it
 --------------------------------------
@@ -266,6 +273,13 @@ The repair session at the start of detailed routing therefore measures each lead
      - 0.079
 
 Run trial5 added ten stages on seven ports and run trial6 nine on six. LR table 3 port 1 in run trial6 stood at 0.143 ns on the global routes, just under the target, and ended at 0.457 ns routed, 0.314 ns higher, so the target has little room to spare. At ff every lead stays under 0.12 ns.
+
+Repair on the routed database
+-----------------------------
+
+``make signoff`` ends the flow with ``make eco`` (flow/eco.tcl) and signs off its database, results ``eco``. The stage extracts the routed database with the kit's maximum and minimum rules in a session of its own, reads the SPEF per corner and repairs only what extraction shows: design misses without margin, setup within 30 ps and hold within 20 ps. New and resized cells are legalized with every other cell locked, the nets on their pins lose their wires, and only those are routed again; with none, the stage does not route (FLW-0936). Every net with a load must have a driver (FLW-0946, flow/check_driven.tcl). The stage then places fill, writes the reports and the GDS. A stamp of its scripts and of the routed database lets a rerun skip it.
+
+A new detailed route computes every pin's access again. Where the flow's router placed an antenna diode beside a pin after it had reached the pin, that pin can have no access left (DRT-1231), whether or not any edit is near it; the stage then takes up the wires of the pin's net and routes again, which on a reset net had not converged in any attempt (runs/closure.rst, The repair on the routed database in make signoff).
 
 Taking the flow up
 ------------------

@@ -846,3 +846,101 @@ integration figures, SRAM clock lead (0.482 ns at ss, 0.117 ns at ff), floorplan
 (8 chains) and four-state pass, and each ``-fails`` target failed on its bad input as it must. The
 RC fit (173 of 200) and the global-route stage margin (0.008 ns optimistic) fail, so ``make
 signoff`` exits with status 2 (runs/signoff_clean.txt).
+
+Global-route margin 0.30 ns (run ``trial9``)
+--------------------------------------------
+
+Runs ``trial5`` to ``trial7`` all ended on the same kind of path: from weight RAM 1's ``dout0``
+into the register file's ``core_rdata`` flip-flops. At global route that path stood 0.16 to
+0.23 ns above its routed slack (run ``trial6``: +0.234 ns at global route against +0.005 ns at
+sign-off), so it was above the 0.15 ns margin and the repair never worked on it. Run ``trial9``
+raised the global-route margin to 0.30 ns (commit 6677bfc) and made nothing else different. It
+ran as one ``make signoff`` from a fresh clone of that commit, with an empty build folder and an
+empty HOME, at seven flow threads, from 19:27 to 21:25 UTC on 2026-12-23.
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 14 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 12 instances: 12 up, 0 up match, 0 down, 0 VT
+   ...  (repair after antenna repair, flow/pre_detail_route.tcl)
+       final |  0 |  0 |  2 |  0 |  1 | +0.0% | 0.324 | ... | u_register_file/core_rdata\[10\]$_SDFFE_PN0P_/D
+
+At the same margin of 0.15 ns, the rebuild of the released flow on this machine repaired 3
+endpoints with 4 resized cells here, and 2 buffers after antenna repair (estimate +0.166 ns).
+With 0.30 ns, ``core_rdata[10]`` was among the endpoints repaired. Detailed routing took 40 min
+and ended with 0 violations.
+
+.. list-table:: Run ``trial9`` against the released run ``trial7``
+   :header-rows: 1
+
+   * - Figure
+     - Run ``trial7`` (release 1.0)
+     - Run ``trial9``
+   * - setup WNS at ss (sign-off)
+     - +0.007153 ns
+     - +0.042698 ns (same path: weight RAM 1 ``dout0[10]`` to ``core_rdata[10]``)
+   * - hold WNS at ff (sign-off)
+     - +0.042681 ns
+     - +0.051232 ns
+   * - power under the workload (sign-off)
+     - 86.58 mW
+     - 86.59 mW
+   * - cell area
+     - 510,766 um2
+     - 510,460 um2 (sign-off figure 5.1046e5)
+   * - SRAM clock lead, ss / ff
+     - 0.482 / 0.117 ns
+     - 0.417 / 0.090 ns (LR table 3)
+   * - stage margins: placement, tree, global route against sign-off
+     - -0.029, -0.007, +0.008 ns (fails)
+     - -0.065, -0.043, -0.019 ns (passes)
+   * - RC fit
+     - 173 of 200 within 5%, worst +8.03%
+     - 169 of 200, worst +8.62%, mean 2.77% (fails)
+
+``signoff`` passed 29 checks on run ``trial9``'s database and failed only ``record``, because
+runs/signoff.csv held run ``trial7``'s figures (``excepted_endpoints: 9594, recorded as 9608``).
+The views, integration figures, SRAM clock lead, floorplan check, scan flush (8 chains),
+four-state check and the driver check's bad input all gave their expected results. The stage
+margins pass for the first time: the global-route repair now reaches the path that sign-off finds
+worst, and sign-off gained 0.036 ns. The RC fit still fails; its misses start at SRAM read-data pins
+as before, and it stays open in signoff/pending. Setup, power and the SRAM lead rest on the
+typical-only SRAM views and are estimates.
+
+The repair on the routed database in ``make signoff``
+-----------------------------------------------------
+
+``make eco`` (flow/eco.tcl) ran on two routed databases on this machine (OpenROAD 26Q2), at seven
+threads, each in a session of its own:
+
+- the rebuild of the released flow (global-route margin 0.15 ns, commit e3d433a): the repair on
+  the extracted parasitics resized one cell on the one setup path under 30 ps, and two nets lost
+  their wires. Detailed routing went from 506 to 504, 504, 11 and 0 violations in five
+  iterations, with no DRT-1231. Setup rose from +0.008 to +0.055 ns and hold from +0.043 to
+  +0.045 ns, on the stage's own extraction.
+- run ``trial9``: the repair found nothing to do (setup +0.042 ns, hold +0.052 ns), yet detailed
+  routing stopped at once:
+
+  .. code-block:: text
+
+     [INFO FLW-0935] 0 nets to route again
+     [ERROR DRT-1231] Pin u_frame_input0/beat0\[22\]$_DFF_PN0_/RESET_B does not have access point
+     [WARNING FLW-0940] detailed route found no access on 1 pins, their nets are routed again: net6408
+         Completing 50% with 8177 violations.
+
+  This is the reset pin of the earlier attempts. In run ``trial9``'s database a diode,
+  ``ANTENNA_11594`` (``diode_2``), stands in the row above that flip-flop, over its pin; in the
+  rebuild of the released flow, where the route found access, no diode is there. The router's
+  antenna loop placed the diode after the flow's router had reached the pin, and a new session
+  computes every pin's access again, so the pin has none left. A detailed route of the rebuilt
+  release database with no edit at all, in a scratch session, gave no DRT-1231 but 504 spacing
+  violations (441 on met1, 37 on li1, 26 on met2) after its first iteration, about as many as the
+  ECO above had before its router cleared them. Routing the reset net again, as the stage does on DRT-1231, was stopped at 8,177
+  violations half-way through its first iteration.
+
+The stage now routes only when a net lost its wires (``FLW-0936 no net lost its wires: detailed
+routing skipped``, commit c125420), so on run ``trial9`` it keeps the routed wires and adds fill,
+reports and GDS. ``make signoff`` runs it by default and signs off its database (results ``eco``,
+commit db850ab); signoff/congaree_trg.toml names that database. An ECO that does edit cells near a
+pin that a later diode covers can still meet DRT-1231, and the stage then routes the pin's whole
+net again, which had not converged in any attempt. That remains a weakness of the stage.
