@@ -115,6 +115,8 @@ Own checks
      - flow/check_driven.tcl in ``make eco``
      - the routed database with the output of one buffer disconnected (``make check-driven-fails``)
 
+On run ``trial9`` (one ``make signoff`` from a fresh clone of commit 6677bfc) the own checks ran on its final database: 14 views read back, integration figures, SRAM clock lead (0.417 ns at ss, 0.090 ns at ff), floorplan check, scan flush through all eight chains (1,521 shift cycles), the four-state check on the RTL and the netlist and the stage margins passed, each ``-fails`` target failed on its bad input, and the RC fit failed (169 of 200 within 5%). These ran on the database before the repair on the routed database, which on that run changed no cell and no wire.
+
 The scan shift simulation and the SRAM clock check were also run on the final databases of runs ``trial4`` to ``trial7``, with the kit's extraction rules for the clock check. The scan shift passed on all eight chains of each (1,521 shift cycles). The clock check failed on run ``trial4`` (LR table 0 port 1 led by 0.577 ns at ss) and passed on runs ``trial5``, ``trial6`` and ``trial7`` (0.301, 0.457 and 0.482 ns at worst at ss). On those runs the sign-off tool ran the testbench on the synthesized and the final netlist (check gatesim), from three random starts and from all ones, and every run passed.
 
 Both four-state runs fail when the resets never act: every output and the eight control signals checked inside the slice stay unknown (518 of 518 samples on the netlist). An earlier testbench declared the resets low, and Icarus passed that value through the netlist's cell wiring at time 0, which cleared every flip-flop with a reset and hid a missing reset on the netlist. The resets now have no declared value. The bad run skips both resets together, so a reset that is missing in one domain only is not tested, and only the synthesized netlist before scan insertion is run.

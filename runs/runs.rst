@@ -426,3 +426,23 @@ One row per run of the flow that decided something. Setup figures are at ss_100C
      - 1 (m4.2 spacing; 2 in the router's check)
      - 4.2101e6 um2 die, 52,195 cells
      - Global-route detours at macro pins
+   * - trial9, one make signoff from a clean clone of 6677bfc
+     - same
+     - make signoff end to end, 7 threads, empty build folder and HOME, global-route margin 0.30 ns, in 1 h 56 min; sign-off 29 passed, failed only record (figures of run trial7 on record); stage margins pass; RC fit 169 of 200
+     - +0.043
+     - 0.00
+     - +0.051
+     - 0
+     - 0
+     - 4.2101e6 um2 die, 52,195 cells
+     - Global-route margin 0.30 ns (run trial9)
+   * - eco on the rebuilt release flow (commit e3d433a)
+     - same
+     - make eco on the routed database: one cell resized, two nets routed again, detailed route 506 to 0 violations in five iterations; not signed off
+     - +0.055 (stage's own extraction)
+     - 0.00
+     - +0.045
+     - 0
+     - not run
+     - 4.2101e6 um2 die, 52,195 cells
+     - The repair on the routed database in make signoff

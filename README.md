@@ -2,28 +2,28 @@
 
 Congaree-TRG is one slice of a Level-1 trigger ASIC for a drift chamber. It takes the hit streams of one azimuthal sector in five super layers, finds track segments with 80 state machines and neighbour suppression, resolves each new segment's drift side from a table, builds a track candidate around a seed segment in the innermost super layer and fits it with an INT8 perceptron (15 inputs, 32 hidden neurons, 2 outputs, five expert weight sets). The result is a 64-bit track word. The block is flat, named `congaree_trg`, on sky130hd with seven SRAM macros, at 79.5 MHz.
 
-![Routed layout of run trial7: SRAM outlines, met2, met3 and the met4 and met5 straps (make picture)](runs/routed.png)
+![Routed layout of run trial9 after make eco: SRAM outlines, met2, met3 and the met4 and met5 straps (make picture)](runs/routed.png)
 
 The function is given in doc/ (Congaree-TRG specification, Congaree-TRG interface, integration notes, design review, verification, flow reference). The RTL is frozen at commit 20974dd.
 
-**Release 1.0 is commit 6c6dbd4** with the database of run `trial7`: `signoff run signoff/congaree_trg.toml --release` on it gave SIGNOFF PASS with 30 checks (runs/signoff_release.txt, runs/closure.rst, section Release 1.0). **The block is not signed off against the project's own closure targets:** `signoff` passes it, but two of the project's own checks, the RC fit (after three attempts) and the global-route stage margin, still fail on that database, and `make eco` does not converge (signoff/pending). `signoff` does not judge these three, so they stay open beside the release.
+**The database that `make signoff` signs off is run `trial9`'s, after the repair on the routed database** (global-route stage margin 0.30 ns, flow of commit c125420): `signoff run signoff/congaree_trg.toml --record` on it gave SIGNOFF PASS with 29 checks, setup +0.043 ns at ss and hold +0.051 ns at ff (runs/signoff_trial9.txt, runs/signoff.csv, runs/worst_paths_trial9.txt). Release 1.0 (commit 6c6dbd4, run `trial7`) stays the last release (runs/signoff_release.txt).
 
-`make signoff` builds one database, the flow's own from the RTL to GDS, and signs it off. The clock fixes run in the clock-tree stage (gates levelled on the port registers, a twin buffer beside each far flip-flop and each flip-flop hung on a trunk net, SRAM clock feeds chosen after those edits by timing the best candidates), the scan ports get their buffers at stitching, a buffer stands beside every SRAM input and read-data pin, and the repair after antenna repair runs at the start of detailed routing, after the SRAM clock leads have been trimmed on the global routes. Each of placement, clock tree and global route has a setup margin (doc/flow.rst, runs/closure.rst).
+**The block is not signed off against all of the project's own closure targets.** `signoff` passes it, and the stage margins and every other own check pass on run `trial9`, but the RC fit still fails after three attempts (169 of 200 within 5%), and the repair on the routed database has no converging answer yet where its router must reach a pin that a later antenna diode covers (signoff/pending). `signoff` judges neither.
 
-Run `trial7` (flow of commit 40aaba4, antenna repair at a ratio margin of 50% on the global routes, from run `trial6`'s clock-tree database) is the released database. Renamed to results `base` and signed off with `signoff run signoff/congaree_trg.toml --record` at commit 5bbf5c6, it gave SIGNOFF PASS with 29 checks: setup +0.007 ns at ss, hold +0.043 ns at ff, no DRC, LVS or antenna violation (runs/signoff.csv, runs/worst_paths_trial7.txt). The release run at commit 6c6dbd4 repeated these figures and passed the release bars and the recorded figures as well. On the same database the SRAM clock lead passes (0.482 ns at ss), the scan flush passes, and `make views` gives 14 VIEW PASS. The RC fit (173 of 200 within 5%) and the global-route stage margin (0.008 ns optimistic) fail.
+`make signoff` builds one database from the RTL to GDS, repairs it on its extracted parasitics (`make eco`, results `eco`) and signs that off. The clock fixes run in the clock-tree stage (gates levelled on the port registers, a twin buffer beside each far flip-flop and each flip-flop hung on a trunk net, SRAM clock feeds chosen after those edits by timing the best candidates), the scan ports get their buffers at stitching, a buffer stands beside every SRAM input and read-data pin, and the repair after antenna repair runs at the start of detailed routing, after the SRAM clock leads have been trimmed on the global routes. Each of placement, clock tree and global route has a setup margin (doc/flow.rst, runs/closure.rst).
 
-One `make signoff` from a fresh clone of commit 6c6dbd4, with an empty build folder and an empty HOME, ran end to end in 3 h 28 min and repeated run `trial7` figure for figure (setup +0.007153 ns, hold +0.042681 ns): SIGNOFF PASS with 30 checks. Of the project's own checks on that database, the views, integration figures, SRAM clock lead, floorplan check, scan flush and four-state check pass, and the RC fit and the global-route stage margin fail, so the command exits with status 2 (runs/signoff_clean.txt).
+Run `trial9` was one `make signoff` from a fresh clone of commit 6677bfc, which raised the global-route margin from 0.15 to 0.30 ns, with an empty build folder and an empty HOME, at seven flow threads, in 1 h 56 min. The path that sign-off had found worst in runs `trial5` to `trial7` stood 0.16 to 0.23 ns above its routed slack at global route, above the old margin; with 0.30 ns the global-route repair worked on it, setup at sign-off rose from +0.007 to +0.043 ns, and the stage margins pass (placement 0.065 ns, clock tree 0.043 ns and global route 0.019 ns below sign-off). The repair on the routed database then found nothing to do and kept the routed wires. On the rebuilt release flow it resized one cell and routed two nets again to 0 violations (runs/closure.rst).
 
 Run `trial8` took the floorplan fix of the global-route detours at the SRAMs' top edges through the flow (top edges 0.6 um above the 6.9 um gcell grid in place of 0.8 um). It removed the detours and gained 0.179 ns of setup at sign-off, but left the RC fit at 174 of 200 and failed sign-off on electrical, clock slew, routing and DRC checks (one met4 spacing), so it was not taken up (runs/closure.rst, Global-route detours at macro pins).
 
 ## Targets and results
 
-Figures come from the release run on run `trial7` (commit 6c6dbd4; flow of commit 40aaba4, RTL of commit 20974dd) unless another source is named. Every figure that involves an SRAM macro rests on typical-only models and is an estimate.
+Figures come from `signoff run --record` on run `trial9` after `make eco` (flow of commit c125420, RTL of commit 20974dd) and from the own checks of run `trial9`'s `make signoff` unless another source is named. Every figure that involves an SRAM macro rests on typical-only models and is an estimate.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 12.578 ns (79.5 MHz) at ss_100C_1v60 | setup WNS +0.007 ns (estimate) | `signoff run`, check slack |
-| Hold | met at ff_n40C_1v95 | +0.043 ns at ff; met at every corner in both modes | `signoff run`, check slack |
+| Core clock | 12.578 ns (79.5 MHz) at ss_100C_1v60 | setup WNS +0.043 ns (estimate) | `signoff run`, check slack |
+| Hold | met at ff_n40C_1v95 | +0.051 ns at ff; met at every corner in both modes | `signoff run`, check slack |
 | Latency | at most 50 cycles, fixed | 49 cycles for every track word | testbench run `workload` |
 | Track interval | at most 40 cycles | 40 cycles under sustained load | testbench run `workload` |
 | Cells | about 37,000 (estimate); planned 52,000 at 16 lanes, at most 74,000 | 52,195 after synthesis | `make synth` |
@@ -32,15 +32,15 @@ Figures come from the release run on run `trial7` (commit 6c6dbd4; flow of commi
 | Antenna | no net over the kit's ratio | none (run `trial6` had one, fixed by the antenna margin, runs/closure.rst) | `signoff run`, check antenna |
 | DRC and LVS | no violation, every pin and port on its net | 0 DRC violations, LVS clean with the SRAMs as black boxes | `signoff run`, checks drc and lvs |
 | Static IR drop | 3% per rail, 5 mW per SRAM | 0.047% (0.84 mV), passed (estimate) | `signoff run`, check ir |
-| Clock skew at the ports | 0.5 ns at most | 0.433 ns; clock-pin slew within 150 ps at tt on every pin | `signoff run`, check clocks |
+| Clock skew at the ports | 0.5 ns at most | 0.429 ns; clock-pin slew at most 128 ps at tt | `signoff run`, check clocks |
 | Coverage | 90% of lines and branches | passed | `signoff run`, check coverage |
 | Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30 and 20 of 20 caught; the survivor, a flag bit set during a clear that reaches no output, is argued in the verification summary | `signoff run`, check mutants |
 | Scan chains | eight, chain 7 on `reg_clk` alone | 833, 833, 833, 832, 833, 833, 832 and 88 flip-flops, each shifted through on the final database | `make scan-flush` |
-| SRAM clock lead | at most 0.5 ns at ss and ff | 0.482 ns at ss (LR table 3 port 1), 0.117 ns at ff (passes) | `make check-sram-clock` on the final database |
-| RC correlation | 200 worst setup paths within 5% at global route | 173 within 5%, worst +8.03%, mean 2.45% (fails; all misses start at SRAM read-data pins) | `make rc-fit` |
-| Stage margins | within 0.25 ns of sign-off, never optimistic | with margins 0.30, 0.60 and 0.15 ns: placement 0.029 ns and clock tree 0.007 ns below sign-off (pass), global route 0.008 ns above (optimistic, fails) | `make stage-margins` |
+| SRAM clock lead | at most 0.5 ns at ss and ff | 0.417 ns at ss (LR table 3), 0.090 ns at ff (passes) | `make check-sram-clock` on the final database |
+| RC correlation | 200 worst setup paths within 5% at global route | 169 within 5%, worst +8.62%, mean 2.77% (fails; the misses start at SRAM read-data pins) | `make rc-fit` |
+| Stage margins | within 0.25 ns of sign-off, never optimistic | with margins 0.30, 0.60 and 0.30 ns: placement 0.065 ns, clock tree 0.043 ns and global route 0.019 ns below sign-off (pass) | `make stage-margins` |
 | Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC, each read back | 14 views, each read back (VIEW PASS) | `make views` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS on run `trial7` (29 checks passed), recorded at commit 5bbf5c6 | `signoff run` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS on run `trial9` after `make eco` (29 checks passed), recorded with `--record` (runs/signoff_trial9.txt) | `signoff run` |
 | Release 1.0 | `signoff run --release` passes | SIGNOFF PASS with 30 checks (record and goals included) at commit 6c6dbd4: release 1.0 | `signoff run --release` |
 
 The cell count depends on the mapping. Synthesis maps for delay with many small cells (0.376 mm2 of standard cells, close to the plan's 0.40 mm2), and `LANES` stays at 16 because fewer lanes cannot meet the latency and the interval.
@@ -61,8 +61,8 @@ This runs the function checks (`signoff run signoff/congaree_trg.toml --only loc
 
 | Target | What it does |
 | --- | --- |
-| `make signoff` | flow to GDS, `signoff run signoff/congaree_trg.toml` in both modes at ss, tt and ff, then the project's own checks on the final database |
-| `make eco` | repair on the extracted routed database, the changed nets routed again, then fill and GDS, as results `eco`; its detailed route does not converge, so it is not part of `make signoff` (signoff/pending) |
+| `make signoff` | flow to the routed database, the repair on it (`make eco`), `signoff run signoff/congaree_trg.toml` in both modes at ss, tt and ff, then the project's own checks on the final database |
+| `make eco` | repair on the extracted routed database, only the changed nets routed again (no route when none changed), then fill and GDS, as results `eco`, the database that `make signoff` signs off; where its router finds a pin without access (DRT-1231) it routes that pin's net again, which has not converged on a reset net (signoff/pending) |
 | `make clock-report` | insertion delay and skew of each clock at ss, after the tree or on a routed database |
 | `make views` | SPEF and a timing model per corner, each in a session of its own, LEF abstract, netlists with and without supply pins, SDC per mode with the port budgets resolved, and GDS, in build/views, each read back by the tool that uses it |
 | `make integration-figures` | the figures of the integration notes from the views, the final database and the sign-off report |
