@@ -115,10 +115,9 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_
 utl::info FLW 935 "[dict size $touched] nets to route again"
 
 # detailed route
-# The router can stop with DRT-1231 on pins of cells that no edit touched: it computes every pin's
-# access again, and a pin that the flow's router reached before its antenna loop placed a diode
-# beside it can have none left (run trial9: u_frame_input0/beat0[22]'s RESET_B, under
-# ANTENNA_11594 in the next row, with no edit at all). The nets on those pins lose their wires too,
+# The router can stop with DRT-1231 on pins of cells that no edit touched, since a new session
+# computes every pin's access again (run trial9: u_frame_input0/beat0[22]'s RESET_B with no edit at
+# all; the cause is not known, see runs/closure.rst). The nets on those pins lose their wires too,
 # and the route runs again. With no net to route, the stage does not route: the routed wires stand.
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1

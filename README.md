@@ -8,7 +8,7 @@ The function is given in doc/ (Congaree-TRG specification, Congaree-TRG interfac
 
 **The database that `make signoff` signs off is run `trial9`'s, after the repair on the routed database** (global-route stage margin 0.30 ns, flow of commit c125420): `signoff run signoff/congaree_trg.toml --record` on it gave SIGNOFF PASS with 29 checks, setup +0.043 ns at ss and hold +0.051 ns at ff (runs/signoff_trial9.txt, runs/signoff.csv, runs/worst_paths_trial9.txt). Release 1.0 (commit 6c6dbd4, run `trial7`) stays the last release (runs/signoff_release.txt).
 
-**The block is not signed off against all of the project's own closure targets.** `signoff` passes it, and the stage margins and every other own check pass on run `trial9`, but the RC fit still fails after three attempts (169 of 200 within 5%), and the repair on the routed database has no converging answer yet where its router must reach a pin that a later antenna diode covers (signoff/pending). `signoff` judges neither.
+**The block is not signed off against all of the project's own closure targets.** `signoff` passes it, and the stage margins and every other own check pass on run `trial9`, but the RC fit still fails after three attempts (169 of 200 within 5%), and the repair on the routed database has no converging answer yet where its router finds no access to a pin that the flow had routed (DRT-1231, cause not known; signoff/pending). `signoff` judges neither.
 
 `make signoff` builds one database from the RTL to GDS, repairs it on its extracted parasitics (`make eco`, results `eco`) and signs that off. The clock fixes run in the clock-tree stage (gates levelled on the port registers, a twin buffer beside each far flip-flop and each flip-flop hung on a trunk net, SRAM clock feeds chosen after those edits by timing the best candidates), the scan ports get their buffers at stitching, a buffer stands beside every SRAM input and read-data pin, and the repair after antenna repair runs at the start of detailed routing, after the SRAM clock leads have been trimmed on the global routes. Each of placement, clock tree and global route has a setup margin (doc/flow.rst, runs/closure.rst).
 
