@@ -121,4 +121,4 @@ The scan shift simulation and the SRAM clock check were also run on the final da
 
 Both four-state runs fail when the resets never act: every output and the eight control signals checked inside the slice stay unknown (518 of 518 samples on the netlist). An earlier testbench declared the resets low, and Icarus passed that value through the netlist's cell wiring at time 0, which cleared every flip-flop with a reset and hid a missing reset on the netlist. The resets now have no declared value. The bad run skips both resets together, so a reset that is missing in one domain only is not tested, and only the synthesized netlist before scan insertion is run.
 
-The release run, ``signoff run signoff/congaree_trg.toml --release`` on run ``trial7``'s database at commit 6c6dbd4, passed every check that ``signoff`` makes, among them the bench, coverage, mutants, gate-level simulation and RTL-to-netlist equivalence, with the release bars and the recorded figures (SIGNOFF PASS, 30 checks; runs/signoff_release.txt). The project's own RC fit and global-route stage margin fail on that database and stay listed in signoff/pending.
+Release 1.1, ``signoff run signoff/congaree_trg.toml --release`` on run ``trial9``'s database after ``make eco`` at commit edd13c7, passed every check that ``signoff`` makes (30 checks, record and goals included; runs/signoff_release_1_1.txt). The release run, ``signoff run signoff/congaree_trg.toml --release`` on run ``trial7``'s database at commit 6c6dbd4, passed every check that ``signoff`` makes, among them the bench, coverage, mutants, gate-level simulation and RTL-to-netlist equivalence, with the release bars and the recorded figures (SIGNOFF PASS, 30 checks; runs/signoff_release.txt). The project's own RC fit and global-route stage margin fail on that database and stay listed in signoff/pending.

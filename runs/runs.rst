@@ -446,3 +446,13 @@ One row per run of the flow that decided something. Setup figures are at ss_100C
      - not run
      - 4.2101e6 um2 die, 52,195 cells
      - The repair on the routed database in make signoff
+   * - release 1.1, signoff run --release on results eco of run trial9 at commit edd13c7
+     - same
+     - sign-off only, 8 threads, 24 minutes; SIGNOFF PASS with 30 checks (record and goals included); release 1.1
+     - +0.043
+     - 0.00
+     - +0.051
+     - 0
+     - 0
+     - 4.2101e6 um2 die, 52,195 cells
+     - Release 1.1 (run trial9 after make eco, commit edd13c7); runs/signoff_release_1_1.txt

@@ -6,7 +6,7 @@ Congaree-TRG is one slice of a Level-1 trigger ASIC for a drift chamber. It take
 
 The function is given in doc/ (Congaree-TRG specification, Congaree-TRG interface, integration notes, design review, verification, flow reference). The RTL is frozen at commit 20974dd.
 
-**The database that `make signoff` signs off is run `trial9`'s, after the repair on the routed database** (global-route stage margin 0.30 ns, flow of commit c125420): `signoff run signoff/congaree_trg.toml --record` on it gave SIGNOFF PASS with 29 checks, setup +0.043 ns at ss and hold +0.051 ns at ff (runs/signoff_trial9.txt, runs/signoff.csv, runs/worst_paths_trial9.txt). Release 1.0 (commit 6c6dbd4, run `trial7`) stays the last release (runs/signoff_release.txt).
+**The database that `make signoff` signs off is run `trial9`'s, after the repair on the routed database** (global-route stage margin 0.30 ns, flow of commit c125420): `signoff run signoff/congaree_trg.toml --record` on it gave SIGNOFF PASS with 29 checks, setup +0.043 ns at ss and hold +0.051 ns at ff (runs/signoff_trial9.txt, runs/signoff.csv, runs/worst_paths_trial9.txt). **Release 1.1 is commit edd13c7** with this database: `signoff run signoff/congaree_trg.toml --release` on it gave SIGNOFF PASS with 30 checks, record and goals included (runs/signoff_release_1_1.txt, runs/closure.rst, section Release 1.1). It takes the place of release 1.0 (commit 6c6dbd4, run `trial7`, runs/signoff_release.txt) for hand-off.
 
 **The block is not signed off against all of the project's own closure targets.** `signoff` passes it, and the stage margins and every other own check pass on run `trial9`, but the RC fit still fails after three attempts (169 of 200 within 5%), and the repair on the routed database has no converging answer yet where its router finds no access to a pin that the flow had routed (DRT-1231, cause not known; signoff/pending). `signoff` judges neither.
 
@@ -42,6 +42,7 @@ Figures come from `signoff run --record` on run `trial9` after `make eco` (flow 
 | Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC, each read back | 14 views, each read back (VIEW PASS) | `make views` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS on run `trial9` after `make eco` (29 checks passed), recorded with `--record` (runs/signoff_trial9.txt) | `signoff run` |
 | Release 1.0 | `signoff run --release` passes | SIGNOFF PASS with 30 checks (record and goals included) at commit 6c6dbd4: release 1.0 | `signoff run --release` |
+| Release 1.1 | `signoff run --release` passes | SIGNOFF PASS with 30 checks (record and goals included) at commit edd13c7 on run `trial9` after `make eco`: release 1.1 | `signoff run --release` |
 
 The cell count depends on the mapping. Synthesis maps for delay with many small cells (0.376 mm2 of standard cells, close to the plan's 0.40 mm2), and `LANES` stays at 16 because fewer lanes cannot meet the latency and the interval.
 
@@ -73,7 +74,7 @@ This runs the function checks (`signoff run signoff/congaree_trg.toml --only loc
 | `make rc-fit` | per-layer RC for met1 to met4 fitted to this block's extraction, and the 200-path comparison at global route |
 | `make stage-margins` | setup WNS after placement, clock tree and global route against sign-off's |
 
-Each own check has a target ending in `-fails` that runs it on a bad input, where it must fail (`make check-driven-fails` shows the repair stage's stop on a net without a driver). Release 1.0 is commit 6c6dbd4: `signoff run signoff/congaree_trg.toml --release` passed there on run `trial7`'s database. The project's own items in signoff/pending stay open.
+Each own check has a target ending in `-fails` that runs it on a bad input, where it must fail (`make check-driven-fails` shows the repair stage's stop on a net without a driver). Release 1.1 is commit edd13c7: `signoff run signoff/congaree_trg.toml --release` passed there on run `trial9`'s database after `make eco`; release 1.0 was commit 6c6dbd4 on run `trial7`. The project's own items in signoff/pending stay open.
 
 ## Layout
 
