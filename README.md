@@ -12,7 +12,7 @@ The function is given in doc/ (Congaree-TRG specification, Congaree-TRG interfac
 
 `make signoff` builds one database from the RTL to GDS, repairs it on its extracted parasitics (`make eco`, results `eco`) and signs that off. The clock fixes run in the clock-tree stage (gates levelled on the port registers, a twin buffer beside each far flip-flop and each flip-flop hung on a trunk net, SRAM clock feeds chosen after those edits by timing the best candidates), the scan ports get their buffers at stitching, a buffer stands beside every SRAM input and read-data pin, and the repair after antenna repair runs at the start of detailed routing, after the SRAM clock leads have been trimmed on the global routes. Each of placement, clock tree and global route has a setup margin (doc/flow.rst, runs/closure.rst).
 
-Run `trial9` was one `make signoff` from a fresh clone of commit 6677bfc, which raised the global-route margin from 0.15 to 0.30 ns, with an empty build folder and an empty HOME, at seven flow threads, in 1 h 56 min. The path that sign-off had found worst in runs `trial5` to `trial7` stood 0.16 to 0.23 ns above its routed slack at global route, above the old margin; with 0.30 ns the global-route repair worked on it, setup at sign-off rose from +0.007 to +0.043 ns, and the stage margins pass (placement 0.065 ns, clock tree 0.043 ns and global route 0.019 ns below sign-off). The repair on the routed database then found nothing to do and kept the routed wires. On the rebuilt release flow it resized one cell and routed two nets again to 0 violations (runs/closure.rst).
+Run `trial9` was one `make signoff` from a fresh clone of commit 6677bfc, which raised the global-route margin from 0.15 to 0.30 ns, with an empty build folder and an empty HOME, at seven flow threads, in 1 h 56 min. The path that sign-off had found worst in runs `trial5` to `trial7` stood 0.16 to 0.23 ns above its routed slack at global route, above the old margin; with 0.30 ns the global-route repair worked on it, setup at sign-off rose from +0.007 to +0.043 ns, and the stage margins pass (placement 0.065 ns, clock tree 0.043 ns and global route 0.019 ns below sign-off). The repair on the routed database, run on it afterwards (`make eco` at commit c125420), found nothing to do and kept the routed wires. On the rebuilt release flow it resized one cell and routed two nets again to 0 violations (runs/closure.rst).
 
 Run `trial8` took the floorplan fix of the global-route detours at the SRAMs' top edges through the flow (top edges 0.6 um above the 6.9 um gcell grid in place of 0.8 um). It removed the detours and gained 0.179 ns of setup at sign-off, but left the RC fit at 174 of 200 and failed sign-off on electrical, clock slew, routing and DRC checks (one met4 spacing), so it was not taken up (runs/closure.rst, Global-route detours at macro pins).
 
