@@ -456,3 +456,13 @@ One row per run of the flow that decided something. Setup figures are at ss_100C
      - 0
      - 4.2101e6 um2 die, 52,195 cells
      - Release 1.1 (run trial9 after make eco, commit edd13c7); runs/signoff_release_1_1.txt
+   * - clean c125420, one make signoff from a clean clone of c125420
+     - same
+     - make signoff end to end with make eco, 7 threads, empty build folder and HOME, in 2 h 04 min; repeated run trial9 exactly; sign-off 29 passed, failed only record (figures of run trial7 on record at that commit); own checks pass except RC fit
+     - +0.043
+     - 0.00
+     - +0.051
+     - 0
+     - 0
+     - 4.2101e6 um2 die, 52,195 cells
+     - One make signoff from a clean checkout with the repair stage (commit c125420); runs/signoff_clean_c125420.txt

@@ -14,6 +14,8 @@ The function is given in doc/ (Congaree-TRG specification, Congaree-TRG interfac
 
 Run `trial9` was one `make signoff` from a fresh clone of commit 6677bfc, which raised the global-route margin from 0.15 to 0.30 ns, with an empty build folder and an empty HOME, at seven flow threads, in 1 h 56 min. The path that sign-off had found worst in runs `trial5` to `trial7` stood 0.16 to 0.23 ns above its routed slack at global route, above the old margin; with 0.30 ns the global-route repair worked on it, setup at sign-off rose from +0.007 to +0.043 ns, and the stage margins pass (placement 0.065 ns, clock tree 0.043 ns and global route 0.019 ns below sign-off). The repair on the routed database, run on it afterwards (`make eco` at commit c125420), found nothing to do and kept the routed wires. On the rebuilt release flow it resized one cell and routed two nets again to 0 violations (runs/closure.rst).
 
+One `make signoff` from a fresh clone of commit c125420 (the flow with the repair stage), with an empty build folder and an empty HOME, ran in 2 h 04 min and repeated run `trial9` figure for figure. `signoff` passed 29 checks there and failed only `record`, because that commit still held run `trial7`'s recorded figures; of the own checks only the RC fit failed (runs/signoff_clean_c125420.txt).
+
 Run `trial8` took the floorplan fix of the global-route detours at the SRAMs' top edges through the flow (top edges 0.6 um above the 6.9 um gcell grid in place of 0.8 um). It removed the detours and gained 0.179 ns of setup at sign-off, but left the RC fit at 174 of 200 and failed sign-off on electrical, clock slew, routing and DRC checks (one met4 spacing), so it was not taken up (runs/closure.rst, Global-route detours at macro pins).
 
 ## Targets and results
