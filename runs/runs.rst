@@ -466,3 +466,13 @@ One row per run of the flow that decided something. Setup figures are at ss_100C
      - 0
      - 4.2101e6 um2 die, 52,195 cells
      - One make signoff from a clean checkout with the repair stage (commit c125420); runs/signoff_clean_c125420.txt
+   * - clean fec132b, one make signoff from a clean clone of fec132b
+     - same
+     - make signoff end to end with make eco, 7 threads, empty build folder and HOME; repeated run trial9 exactly; SIGNOFF PASS with 30 checks; own checks pass except RC fit
+     - +0.043
+     - 0.00
+     - +0.051
+     - 0
+     - 0
+     - 4.2101e6 um2 die, 52,195 cells
+     - One make signoff from a clean checkout with the figures on record (commit fec132b); runs/signoff_clean_fec132b.txt

@@ -16,6 +16,8 @@ Run `trial9` was one `make signoff` from a fresh clone of commit 6677bfc, which 
 
 One `make signoff` from a fresh clone of commit c125420 (the flow with the repair stage), with an empty build folder and an empty HOME, ran in 2 h 04 min and repeated run `trial9` figure for figure. `signoff` passed 29 checks there and failed only `record`, because that commit still held run `trial7`'s recorded figures; of the own checks only the RC fit failed (runs/signoff_clean_c125420.txt).
 
+One `make signoff` from a fresh clone of commit fec132b, with those figures on record, gave SIGNOFF PASS with 30 checks in both modes at every corner and the same figures; its own checks pass except the RC fit (runs/signoff_clean_fec132b.txt).
+
 Run `trial8` took the floorplan fix of the global-route detours at the SRAMs' top edges through the flow (top edges 0.6 um above the 6.9 um gcell grid in place of 0.8 um). It removed the detours and gained 0.179 ns of setup at sign-off, but left the RC fit at 174 of 200 and failed sign-off on electrical, clock slew, routing and DRC checks (one met4 spacing), so it was not taken up (runs/closure.rst, Global-route detours at macro pins).
 
 ## Targets and results
