@@ -124,7 +124,7 @@ Each stream carries one beat per ``clk`` cycle while its valid is high. Valid ha
 Track word
 ----------
 
-``track_valid`` is high for one cycle per track, with ``track_word`` as given in the specification (Track word). ``track_word`` is 0 whenever ``track_valid`` is low. Track words leave in the order of their completing frames, at least 40 cycles apart, each exactly 49 cycles after beat 3 of its completing frame was on the pins.
+``track_valid`` is high for one cycle per track, with ``track_word`` as given in the specification (Track word). Bit 43 is the saturation flag, which is 1 when the z vertex or the polar angle of that word was saturated. ``track_word`` is 0 whenever ``track_valid`` is low. Track words leave in the order of their completing frames, at least 40 cycles apart, each exactly 49 cycles after beat 3 of its completing frame was on the pins.
 
 Register port
 -------------

@@ -241,8 +241,9 @@ The fitter is a perceptron with 15 inputs x, 32 hidden neurons and two outputs, 
         = -127            if s <= -191
    y[o] = b[32 + o] + sum over n of h[n] * W2[o][n]           o = 0, 1, 24-bit
    out[o] = y[o] >> 2, saturated to -32768..32767
+   flag   = 1 if y[0] >> 2 or y[1] >> 2 lies outside -32768..32767, else 0
 
-Weights are signed 8-bit and biases signed 16-bit. No sum can overflow its 24 bits.
+Weights are signed 8-bit and biases signed 16-bit. No sum can overflow its 24 bits. The saturation flag is sent in the track word, because an output at -32768 or 32767 can be either saturated or exact.
 
 Sixteen MAC lanes each multiply an 8-bit input by an 8-bit weight per cycle and accumulate in 24 bits. Hidden neurons 0 to 15 take 15 cycles (lane L computes neuron L), and neurons 16 to 31 take another 15 (lane L computes neuron 16+L). One input is broadcast to all lanes each cycle. The bias preloads the accumulator. The output layer takes four cycles of 16 products, which are summed in an adder tree. ``LANES`` is a parameter of the fitter. It is fixed at 16, because fewer lanes cannot meet the latency and the track interval with this memory layout.
 
@@ -284,7 +285,7 @@ Track word
    * - 42 to 40
      - expert
    * - 43
-     - 0
+     - saturation flag
    * - 63 to 44
      - frame number of the completing frame
 

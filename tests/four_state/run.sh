@@ -11,7 +11,7 @@ if [ $# -gt 0 ] && [ "${1#+}" = "$1" ]; then
   run=$(basename "$1" .v)
   shift
 else
-  design=($(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+  design=($(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_JSON:-design.json}"))
   run=rtl
 fi
 for plusarg in "$@"; do
