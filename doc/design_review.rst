@@ -89,3 +89,43 @@ The table gives each failing case with its severity, its fix and the testbench r
      - serious
      - ``reg_rst_n`` reaches the core side through a synchronizer and clears it synchronously. The address, direction and write-data registers have no reset and change only at the start of an access.
      - run ``bus_reset`` (``reg_rst_n`` during a register write and a table write)
+
+Saturation-flag ECO
+-------------------
+
+The change plan for release 1.2, which makes track word bit 43 the saturation flag as an ECO on the release 1.1 database, was reviewed in the same way. The table gives its findings (E1 to E5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With the new RTL in ``rtl/``, ``make signoff`` from a clean checkout builds a new base layout that the chip team has never seen, and nothing is left to apply the ECO to.
+     - serious
+     - ``rtl/`` and ``tb/`` stay as released. The RTL, model and testbench changes are patches in ``eco/`` that ``make eco-source`` applies to a copy.
+     - ``make signoff`` rebuilds the release 1.1 database, and the base configuration repeats the recorded release 1.1 figures on it before the ECO runs
+   * - E2
+     - A DRT-1231 fix in a base stage (fill, or diodes placed after the first route chose its access) moves the base away from release 1.1 unnoticed.
+     - serious
+     - The base flow stays as released. The ECO's routing session holds every net that the ECO leaves alone, so the router computes no access for their pins (runs/eco_flag.rst).
+     - the ECO configuration's ``frozen`` check against the release 1.1 database, and the ECO record (nets unchanged, extended and routed again)
+   * - E3
+     - With ``test_mode`` and ``scan_en`` low the RTL ties ``scan_out`` to 0 while the netlist drives it from each chain's last flip-flop, so an equivalence check of the project's own fails on every netlist.
+     - serious
+     - Equivalence is the sign-off command's ``equiv``, with the synthesis of the patched RTL as reference and the scan ports under ``[[inserted]]``.
+     - ``equiv`` in the ECO configuration, and its fault ``edit_left_out`` (the release 1.1 database must fail ``equiv``)
+   * - E4
+     - The flow left the constant output unbuffered, so a flip-flop wired straight to the pin fails the port-buffer rule and misses the output arc.
+     - serious
+     - The tie on ``track_word[43]`` is replaced by the flip-flop and an output buffer of the neighbouring bits' cell (``clkdlybuf4s15_2``).
+     - ``electrical`` in the ECO configuration, and the views made again from the ECO database and read back
+   * - E5
+     - The repair stage takes up the whole wire of every touched net. A whole reset net has never converged, and the track gate's clock branch times the port registers with 0.071 ns of port-skew margin left.
+     - serious
+     - The flip-flop hangs on the clock leaf that feeds its neighbours, and only the new branches of the clock, reset and scan-enable nets are routed.
+     - the ECO record (nets extended by a branch), the ``frozen`` clock-tree exception, and port skew measured again in the ECO configuration

@@ -135,6 +135,17 @@ foreach cone $cones {
   # the mean of the placed pins that it joins
   dict set targets $register [$neighbour getLocation]
   dict set targets $buffer [$neighbour_buffer getLocation]
+  # the gate that drives the register stands beside it, so that the long nets of the cone are
+  # driven by its buffers: placed at the mean of its pins, the a21oi_1 drove 280 um into the
+  # register (1.70 ns of slew at ss)
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] eq [[$register findITerm D] getNet]} {
+        dict set targets $inst [dict get $targets $register]
+      }
+    }
+  }
+
   # two passes, since a gate between two new gates has a target only once they have theirs
   for {set pass 0} {$pass < 2} {incr pass} {
     foreach inst $new_cells {
@@ -191,10 +202,19 @@ foreach cone $cones {
       set best_distance $distance
     }
   }
+  # A delay cell of the flow's hold repair sits on the new link: without it the link missed hold
+  # by 0.038 ns at ff, the register's clock leaf arriving early against the successor's.
   set scan_net [net_of $best SCD]
+  set hold [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkdlybuf4s50_2] ${prefix}eco_hold_scan]
+  set hold_net [odb::dbNet_create $block ${prefix}eco_net_scan]
+  lappend new_cells $hold
+  lappend new_nets $hold_net
+  [$hold findITerm A] connect $output
+  [$hold findITerm X] connect $hold_net
   [$best findITerm SCD] disconnect
-  [$best findITerm SCD] connect $output
+  [$best findITerm SCD] connect $hold_net
   [$register findITerm SCD] connect $scan_net
+  dict set targets $hold [$best getLocation]
   lappend rerouted $scan_net
   set ::scan_successor $best
   utl::info FLW 967 "$register_name joins the scan chain ahead of [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
@@ -223,7 +243,7 @@ proc clear_of {x1 x2 intervals} {
   return 1
 }
 
-proc load_sites {label points} {
+proc load_sites {label points {exclude {}}} {
   set margin 80000
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
@@ -231,7 +251,7 @@ proc load_sites {label points} {
     [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
   write_def $::work/$label.def
   exec python3 $::env(FLOW_DIR)/eco_route.py blocked --def $::work/$label.def --tech-lef $::env(TECH_LEF) \
-    --window {*}$window --out $::work/$label.tcl >@ stdout 2>@ stderr
+    --window {*}$window --exclude {*}$exclude --out $::work/$label.tcl >@ stdout 2>@ stderr
   source $::work/$label.tcl
   set ::rows {}
   foreach row [$::block getRows] {
@@ -391,8 +411,9 @@ utl::info FLW 980 "[llength $new_cells] cells added"
 route_round route $whole $branches
 
 # antennas
-# A gate that a new branch leaves over the ratio gets a diode beside it, on a branch of its own that
-# joins the net's wire next to that gate, below the layer that breaks the ratio.
+# A gate that the new wiring leaves over the ratio gets a diode beside it, on free sites that only
+# its own net's met1 crosses, joined to that met1 right above it: a diode whose branch reached the
+# net on met2 did not count against a met1 ratio.
 set diode_master [$db findMaster sky130_fd_sc_hd__diode_2]
 set diodes 0
 for {set round 1} {$round <= 3} {incr round} {
@@ -422,7 +443,7 @@ for {set round 1} {$round <= 3} {incr round} {
       lappend points [pin_point $iterm]
     }
   }
-  load_sites antenna_sites_$round $points
+  load_sites antenna_sites_$round $points [dict keys $violations]
   set branches {}
   dict for {net iterms} $violations {
     foreach iterm $iterms {
@@ -432,7 +453,7 @@ for {set round 1} {$round <= 3} {incr round} {
       place_cell $diode {*}[pin_point $iterm]
       check_placement -verbose
       [$diode findITerm DIODE] connect [$block findNet $net]
-      dict lappend branches $net [list [$diode getName] DIODE {*}[pin_point [$diode findITerm DIODE]] {*}[pin_point $iterm]]
+      dict lappend branches $net [list [$diode getName] DIODE {*}[pin_point [$diode findITerm DIODE]] {*}[pin_point [$diode findITerm DIODE]]]
     }
   }
   route_round antenna_$round {} $branches
@@ -484,11 +505,11 @@ if {$chain eq ""} {
 }
 set lines {}
 foreach line [split [string trim [read [open $::env(ECO_SCAN_CHAINS)]]] \n] {
-  if {[lindex $line 1] eq $chain} {
-    set line [lreplace $line 5 5 [expr {[lindex $line 5] + 1}]]
-    utl::info FLW 976 "scan chain $chain now [lindex $line 5] flip-flops long"
+  if {[regexp "^chain $chain " $line] && [regexp { length (\d+) } $line -> length]} {
+    set line [regsub { length \d+ } $line " length [expr {$length + 1}] "]
+    utl::info FLW 976 "scan chain $chain now [expr {$length + 1}] flip-flops long"
   }
-  lappend lines [join $line]
+  lappend lines $line
 }
 set file [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $file [join $lines \n]

@@ -101,12 +101,15 @@ def shapes_of(paths, widths):
 
 
 def blocked(args):
-    """Signal wiring on met1 in the given window, which new cells must not sit under."""
+    """Signal wiring on met1 in the given window, which new cells must not sit under, less the
+    wiring of the nets named to be excluded."""
     x1, y1, x2, y2 = args.window
     widths = read_widths(args.tech_lef)
     wiring = read_def_wiring(args.def_file)
     boxes = []
     for name, text in wiring.items():
+        if name in args.exclude:
+            continue
         segments, rects, vias = shapes_of(parse_paths(text), widths)
         for layer, box in [(segment[0], segment[1]) for segment in segments] + [(rect[0], rect[1:]) for rect in rects]:
             if layer == "met1" and box[0] < x2 and box[2] > x1 and box[1] < y2 and box[3] > y1:
@@ -157,8 +160,8 @@ def read_branches(path):
     return branches, anchors
 
 
-ANCHOR_LAYERS = ("met1", "met2")
-ANCHOR_REACH = 5000
+ANCHOR_LAYERS = ("met1",)
+ANCHOR_REACH = 3000
 
 
 def branch_name(index):
@@ -187,7 +190,7 @@ def write_hold(args):
                          and box[2] - ANCHOR_REACH < ay < box[4] + ANCHOR_REACH]
                 vias = []
                 if not boxes:
-                    sys.exit(f"ECO ROUTE FAIL: no met1 or met2 wire of {name} near its anchor")
+                    sys.exit(f"ECO ROUTE FAIL: no met1 wire of {name} near its anchor")
             text = " ".join("{%s %d %d %d %d}" % box for box in boxes)
             points = " ".join("{%s %d %d}" % via for via in vias)
             pins = " ".join("{%s %s}" % (tcl_word(inst), pin) for x, y, inst, pin in branches[name])
@@ -246,6 +249,7 @@ def main():
     parser.add_argument("--whole", help="nets routed whole, one a line")
     parser.add_argument("--branches", help="lines of net, instance, pin, x and y")
     parser.add_argument("--window", type=int, nargs=4, help="x1 y1 x2 y2 in database units")
+    parser.add_argument("--exclude", nargs="*", default=[], help="nets whose wiring a new cell may sit under")
     parser.add_argument("--tech-lef")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

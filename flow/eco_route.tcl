@@ -67,7 +67,7 @@ proc branch_net {name branch boxes vias pins} {
 
 source $work/hold.tcl
 
-# the flow's own layers and derates (flow/pre_global_route.tcl), which keep long runs off met1
+# the flow's own layers and derates (flow/pre_global_route.tcl)
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1

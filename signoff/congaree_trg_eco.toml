@@ -12,8 +12,8 @@ gds = "build/flow/results/sky130hd/congaree_trg/eco_flag/6_final.gds"
 [frozen]
 start = "build/flow/results/sky130hd/congaree_trg/eco/6_final.odb"
 keep = ["logic", "placement", "clock_tree", "pins", "outline"]
-except = ["u_fitter/u_output_stage/track_word[43]$_DFF_PN0_", "u_fitter/u_output_stage/eco*", "output_track_word_43", "u_fitter/u_output_stage/_6209__60"]
-reason = "the ECO adds the flag register with its fan-in cone and output buffer, removes the tie that held track_word[43] low, and hangs the register on the track gate's clock leaf"
+except = ["u_fitter/u_output_stage/track_word[43]$_DFF_PN0_", "u_fitter/u_output_stage/eco*", "u_fitter/u_output_stage/_6209__60", "track_word[43]", "u_fitter.candidate_fields[18]"]
+reason = "the ECO adds the flag register with its fan-in cone, output buffer and a hold delay cell on its scan link, removes the tie that held track_word[43] low, so that output now follows the register, hangs the register on the track gate's clock leaf, and puts it in scan chain 6 ahead of candidate_fields[18], whose scan input it now drives"
 
 # the ECO's own bounds: the cone of 23 gates, the register and its buffer, with room for five
 # antenna diodes; no released cell moves or changes size; the new nets, the two rewired ones and
