@@ -79,7 +79,19 @@ foreach cone $cones {
       utl::error FLW 964 "cone leaf $net is a [dict get $leaf kind]: only registers are handled"
     }
     set source [find_inst $prefix[db_name [dict get $leaf instance]]]
-    dict set nets $net [net_of $source [dict get $leaf pin]]
+
+    # Each register output reaches the cone through a buffer of its own beside it, so the released
+    # net gains one short branch and one input. Wired straight to two gates and an antenna diode,
+    # z_sum[19]'s flip-flop drove 102.6 fF at ss, over its 102.5 fF limit.
+    set leaf_name [string map {\\ {} [ _ ] {}} $net]
+    set leaf_buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_2] ${prefix}eco_leaf_$leaf_name]
+    set leaf_net [odb::dbNet_create $block ${prefix}eco_net_leaf_$leaf_name]
+    lappend new_cells $leaf_buffer
+    lappend new_nets $leaf_net
+    [$leaf_buffer findITerm A] connect [net_of $source [dict get $leaf pin]]
+    [$leaf_buffer findITerm X] connect $leaf_net
+    dict set targets $leaf_buffer [$source getLocation]
+    dict set nets $net $leaf_net
   }
 
   # gates
@@ -269,13 +281,16 @@ proc load_sites {label points {exclude {}}} {
   }
   set ::taken {}
   set ::wired {}
+  set ::own {}
   dict for {y row} $::rows {
     dict set ::taken $y [row_intervals [expr {$y + 1}] [expr {[lindex $row 2] - 1}] $instance_boxes]
     dict set ::wired $y [row_intervals $y [lindex $row 2] $met1_blocked]
+    dict set ::own $y [row_intervals $y [lindex $row 2] $met1_own]
   }
 }
 
-proc place_cell {inst tx ty} {
+# under_own: the cell must also sit under met1 of the nets excluded in load_sites
+proc place_cell {inst tx ty {under_own 0}} {
   set width [[$inst getMaster] getWidth]
   set best ""
   set order [lsort -integer -index 1 [lmap y [dict keys $::rows] {list $y [expr {abs($y - $ty)}]}]]
@@ -295,7 +310,8 @@ proc place_cell {inst tx ty} {
         if {$x < $x_low || $x + $width > $x_high} {
           continue
         }
-        if {[clear_of $x [expr {$x + $width}] [dict get $::taken $y]] && [clear_of $x [expr {$x + $width}] [dict get $::wired $y]]} {
+        if {[clear_of $x [expr {$x + $width}] [dict get $::taken $y]] && [clear_of $x [expr {$x + $width}] [dict get $::wired $y]]
+            && (!$under_own || ![clear_of $x [expr {$x + $width}] [dict get $::own $y]])} {
           set best [list [expr {abs($x - $tx) + $dy}] $x $y $orient]
           set found 1
           break
@@ -450,7 +466,7 @@ for {set round 1} {$round <= 3} {incr round} {
       set diode [odb::dbInst_create $block $diode_master eco_diode_$diodes]
       incr diodes
       lappend new_cells $diode
-      place_cell $diode {*}[pin_point $iterm]
+      place_cell $diode {*}[pin_point $iterm] 1
       check_placement -verbose
       [$diode findITerm DIODE] connect [$block findNet $net]
       dict lappend branches $net [list [$diode getName] DIODE {*}[pin_point [$diode findITerm DIODE]] {*}[pin_point [$diode findITerm DIODE]]]

@@ -15,12 +15,13 @@ keep = ["logic", "placement", "clock_tree", "pins", "outline"]
 except = ["u_fitter/u_output_stage/track_word[43]$_DFF_PN0_", "u_fitter/u_output_stage/eco*", "u_fitter/u_output_stage/_6209__60", "track_word[43]", "u_fitter.candidate_fields[18]"]
 reason = "the ECO adds the flag register with its fan-in cone, output buffer and a hold delay cell on its scan link, removes the tie that held track_word[43] low, so that output now follows the register, hangs the register on the track gate's clock leaf, and puts it in scan chain 6 ahead of candidate_fields[18], whose scan input it now drives"
 
-# the ECO's own bounds: the cone of 23 gates, the register and its buffer, with room for five
-# antenna diodes; no released cell moves or changes size; the new nets, the two rewired ones and
-# the 18 that gain a branch
+# the ECO's own bounds: the cone of 23 gates with a buffer on each of its 15 inputs, the register,
+# its output buffer and scan delay cell, with room for eight antenna diodes; no released cell
+# moves or changes size; the 44 new nets, the two rewired ones and the 18 that gain a branch, with
+# room for the diodes' branches
 [[goal]]
 figure = "cells_added"
-max = 30
+max = 50
 
 [[goal]]
 figure = "cells_removed"
@@ -36,7 +37,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 50
+max = 75
 
 [[mode]]
 name = "func"
