@@ -279,7 +279,14 @@ Repair on the routed database
 
 ``make signoff`` ends the flow with ``make eco`` (flow/eco.tcl) and signs off its database, results ``eco``. The stage extracts the routed database with the kit's maximum and minimum rules in a session of its own, reads the SPEF per corner and repairs only what extraction shows: design misses without margin, setup within 30 ps and hold within 20 ps. New and resized cells are legalized with every other cell locked, the nets on their pins lose their wires, and only those are routed again; with none, the stage does not route (FLW-0936). Every net with a load must have a driver (FLW-0946, flow/check_driven.tcl). The stage then places fill, writes the reports and the GDS. A stamp of its scripts and of the routed database lets a rerun skip it.
 
-A new detailed route computes every pin's access again, and on some databases it finds none for a pin that the flow's router had routed (DRT-1231), whether or not any edit is near it; the cause is not known. The stage then takes up the wires of the pin's net and routes again, which on a reset net had not converged in any attempt (runs/closure.rst, The repair on the routed database in make signoff).
+A new detailed route computes every pin's access again, and on some databases it finds none for a pin that the flow's router had routed (DRT-1231), whether or not any edit is near it. On the release 1.1 database the pin is ``u_frame_input0/beat0[22]``'s RESET_B, where two paths of its reset net meet on the pin's met1 exactly at the edge between two of the router's first-pass workers, and the worker that holds the second path holds none of the pin's access points (runs/eco_flag.rst). The stage then takes up the wires of the pin's net and routes again, which on a reset net had not converged in any attempt (runs/closure.rst, The repair on the routed database in make signoff).
+
+Functional ECO
+--------------
+
+A functional change to a released block is an ECO on its routed database (``make eco-flag``, release 1.2). The RTL, model and testbench changes are patches in eco/, applied to a copy by ``make eco-source``, so ``make`` still rebuilds the released database. The patched RTL goes through the flow's own synthesis (``make eco-synth``), flow/eco_cone.py finds the registers that it adds and their fan-in cones, and flow/eco_flag.tcl copies the cones into the routed database. Each register output that feeds a cone gets a buffer beside it, so a released net gains one short branch and one input. New cells take free sites that no met1 wire of another net crosses, nearest their targets, so that their pins can be reached without moving any released wire.
+
+The routing runs in a session of its own on the DEF of the edited database (flow/eco_route.tcl), because a session on the database crashed in the router's write-back of access points. flow/eco_route.py turns the DEF routing of every net that the ECO leaves alone into special wiring, which the router keeps as it is and computes no pin access for, so DRT-1231 and the clock nets' spacing rule, which a fresh load of a routed database judges again, do not arise. A net that gains pins stands as the block pin of a branch net, and the routed branch is appended to its wire in the database. New nets and nets that lost a pin are routed whole. A gate that the new wiring leaves over an antenna ratio gets a diode on a free site under its own net's met1, joined to it right above. The stage then places fill, writes the GDS, and flow/eco_record.py lists the cells and nets changed against the released database.
 
 Taking the flow up
 ------------------

@@ -279,8 +279,8 @@ def port_slack(corner, options):
             if "none" in line.split():
                 raise FigureError(f"no path for '{line}' at {corner}")
             found.append(f"  {corner} {line}")
-    if len(found) != 5:
-        raise FigureError(f"{len(found)} port slack lines at {corner}, not 5")
+    if len(found) != 6:
+        raise FigureError(f"{len(found)} port slack lines at {corner}, not 6")
     return found
 
 

@@ -24,6 +24,7 @@ proc worst {side args} {
 set groups {
   hit_in {-from} {hit*}
   track_out {-to} {track_valid track_word*}
+  track_flag {-to} {track_word[43]}
   register_in {-from} {reg_req reg_write reg_addr* reg_wdata*}
   register_out {-to} {reg_ack reg_rdata*}
 }

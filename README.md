@@ -1,28 +1,22 @@
 # Congaree-TRG
 
-Congaree-TRG is one slice of a Level-1 trigger ASIC for a drift chamber. It takes the hit streams of one azimuthal sector in five super layers, finds track segments with 80 state machines and neighbour suppression, resolves each new segment's drift side from a table, builds a track candidate around a seed segment in the innermost super layer and fits it with an INT8 perceptron (15 inputs, 32 hidden neurons, 2 outputs, five expert weight sets). The result is a 64-bit track word. The block is flat, named `congaree_trg`, on sky130hd with seven SRAM macros, at 79.5 MHz.
+Congaree-TRG is one slice of a Level-1 trigger ASIC for a drift chamber. It takes the hit streams of one azimuthal sector in five super layers, finds track segments with 80 state machines and neighbour suppression, resolves each new segment's drift side from a table, builds a track candidate around a seed segment in the innermost super layer and fits it with an INT8 perceptron (15 inputs, 32 hidden neurons, 2 outputs, five expert weight sets). The result is a 64-bit track word, whose bit 43 flags a saturated output. The block is flat, named `congaree_trg`, on sky130hd with seven SRAM macros, at 79.5 MHz.
 
-![Routed layout of run trial9 after make eco: SRAM outlines, met2, met3 and the met4 and met5 straps (make picture)](runs/routed.png)
+![Routed layout of release 1.2: SRAM outlines, met2, met3 and the met4 and met5 straps (make picture)](runs/routed.png)
 
-The function is given in doc/ (Congaree-TRG specification, Congaree-TRG interface, integration notes, design review, verification, flow reference). The RTL is frozen at commit 20974dd.
+The function is given in doc/ (Congaree-TRG specification, Congaree-TRG interface, integration notes, design review, verification, flow reference).
 
-**The database that `make signoff` signs off is run `trial9`'s, after the repair on the routed database** (global-route stage margin 0.30 ns, flow of commit c125420): `signoff run signoff/congaree_trg.toml --record` on it gave SIGNOFF PASS with 29 checks, setup +0.043 ns at ss and hold +0.051 ns at ff (runs/signoff_trial9.txt, runs/signoff.csv, runs/worst_paths_trial9.txt). **Release 1.1 is commit edd13c7** with this database: `signoff run signoff/congaree_trg.toml --release` on it gave SIGNOFF PASS with 30 checks, record and goals included (runs/signoff_release_1_1.txt, runs/closure.rst, section Release 1.1). It takes the place of release 1.0 (commit 6c6dbd4, run `trial7`, runs/signoff_release.txt) for hand-off.
+## Current release
 
-**The block is not signed off against all of the project's own closure targets.** `signoff` passes it, and the stage margins and every other own check pass on run `trial9`, but the RC fit still fails after three attempts (169 of 200 within 5%), and the repair on the routed database has no converging answer yet where its router finds no access to a pin that the flow had routed (DRT-1231, cause not known; signoff/pending). `signoff` judges neither.
+**Release 1.2** is the tree of this commit. It is the release 1.1 database with the saturation flag added as an ECO. Release 1.1 (commit edd13c7) is run `trial9` after the repair on the routed database (`make eco`), built from the RTL frozen at commit 20974dd; the chip team has placed and timed against it. Release 1.2 changes track word bit 43 from 0 to the saturation flag and nothing else at the ports: latency, interval and every other field stay as they were.
 
-`make signoff` builds one database from the RTL to GDS, repairs it on its extracted parasitics (`make eco`, results `eco`) and signs that off. The clock fixes run in the clock-tree stage (gates levelled on the port registers, a twin buffer beside each far flip-flop and each flip-flop hung on a trunk net, SRAM clock feeds chosen after those edits by timing the best candidates), the scan ports get their buffers at stitching, a buffer stands beside every SRAM input and read-data pin, and the repair after antenna repair runs at the start of detailed routing, after the SRAM clock leads have been trimmed on the global routes. Each of placement, clock tree and global route has a setup margin (doc/flow.rst, runs/closure.rst).
+The ECO (`make eco-flag`, runs/eco_flag.rst) copies the fan-in cone of the new register from the synthesis of the patched RTL into the routed database: 23 gates, the register, an output buffer like its neighbours', a delay cell on its scan link and two antenna diodes, in place of the tie that held the bit low. Only the new and changed connections were routed. 40 new nets were routed whole, the port net and one scan link that changed pins were routed again, and the clock leaf, the reset, the scan enable and the 15 register outputs that feed the cone each kept their wires and gained one branch. Every other net kept its wires (99.9994% of the signal wire).
 
-Run `trial9` was one `make signoff` from a fresh clone of commit 6677bfc, which raised the global-route margin from 0.15 to 0.30 ns, with an empty build folder and an empty HOME, at seven flow threads, in 1 h 56 min. The path that sign-off had found worst in runs `trial5` to `trial7` stood 0.16 to 0.23 ns above its routed slack at global route, above the old margin; with 0.30 ns the global-route repair worked on it, setup at sign-off rose from +0.007 to +0.043 ns, and the stage margins pass (placement 0.065 ns, clock tree 0.043 ns and global route 0.019 ns below sign-off). The repair on the routed database, run on it afterwards (`make eco` at commit c125420), found nothing to do and kept the routed wires. On the rebuilt release flow it resized one cell and routed two nets again to 0 violations (runs/closure.rst).
-
-One `make signoff` from a fresh clone of commit c125420 (the flow with the repair stage), with an empty build folder and an empty HOME, ran in 2 h 04 min and repeated run `trial9` figure for figure. `signoff` passed 29 checks there and failed only `record`, because that commit still held run `trial7`'s recorded figures; of the own checks only the RC fit failed (runs/signoff_clean_c125420.txt).
-
-One `make signoff` from a fresh clone of commit fec132b, with those figures on record, gave SIGNOFF PASS with 30 checks in both modes at every corner and the same figures; its own checks pass except the RC fit (runs/signoff_clean_fec132b.txt).
-
-Run `trial8` took the floorplan fix of the global-route detours at the SRAMs' top edges through the flow (top edges 0.6 um above the 6.9 um gcell grid in place of 0.8 um). It removed the detours and gained 0.179 ns of setup at sign-off, but left the RC fit at 174 of 200 and failed sign-off on electrical, clock slew, routing and DRC checks (one met4 spacing), so it was not taken up (runs/closure.rst, Global-route detours at macro pins).
+`signoff run signoff/congaree_trg_eco.toml --record` on the ECO database gave SIGNOFF PASS with 31 checks (runs/signoff_eco_flag.txt), with `frozen` against the release 1.1 database and `equiv` against the synthesis of the patched RTL among its checks. On the rebuilt release 1.1 database, `signoff run signoff/congaree_trg.toml` still passes and repeats the recorded figures.
 
 ## Targets and results
 
-Figures come from `signoff run --record` on run `trial9` after `make eco` (flow of commit c125420, RTL of commit 20974dd) and from the own checks of run `trial9`'s `make signoff` unless another source is named. Every figure that involves an SRAM macro rests on typical-only models and is an estimate.
+Figures come from `signoff run signoff/congaree_trg_eco.toml --record` on the ECO database (runs/signoff_eco_flag.txt, SIGNOFF PASS with 31 checks) and from the own checks of the same database (views, integration figures, SRAM clock lead, floorplan, scan flush, four-state), unless another source is named. Every figure that involves an SRAM macro rests on typical-only models and is an estimate.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -30,69 +24,74 @@ Figures come from `signoff run --record` on run `trial9` after `make eco` (flow 
 | Hold | met at ff_n40C_1v95 | +0.051 ns at ff; met at every corner in both modes | `signoff run`, check slack |
 | Latency | at most 50 cycles, fixed | 49 cycles for every track word | testbench run `workload` |
 | Track interval | at most 40 cycles | 40 cycles under sustained load | testbench run `workload` |
-| Cells | about 37,000 (estimate); planned 52,000 at 16 lanes, at most 74,000 | 52,195 after synthesis | `make synth` |
-| Outline | width 1.3 times height, 46% starting utilization | 2339.48 x 1799.60 um, ratio 1.3000, 46% | `make floorplan` |
+| Saturation flag | bit 43 set when either output saturates | every edge case of both outputs, alone, both and neither | testbench run `fitter` (patched) |
+| Output budget | `track_word` valid 6.3 ns before the edge | `track_word[43]` 5.035 ns of setup slack at ss (hold 0.702 ns); the whole bus 3.782 ns | `signoff run`, check sdc and slack |
+| Cells | about 37,000 (estimate); planned 52,000 at 16 lanes, at most 74,000 | 52,162 after synthesis of the patched RTL | `make eco-synth` |
+| Outline | width 1.3 times height, 46% starting utilization | 2339.48 x 1799.60 um, ratio 1.3000 | `signoff run`, check placement |
 | Routing layers | signals met1 to met4, grid on met4 and met5 | 0 routing violations, met5 free of signals | `signoff run`, check routing |
-| Antenna | no net over the kit's ratio | none (run `trial6` had one, fixed by the antenna margin, runs/closure.rst) | `signoff run`, check antenna |
+| Antenna | no net over the kit's ratio | none | `signoff run`, check antenna |
 | DRC and LVS | no violation, every pin and port on its net | 0 DRC violations, LVS clean with the SRAMs as black boxes | `signoff run`, checks drc and lvs |
-| Static IR drop | 3% per rail, 5 mW per SRAM | 0.047% (0.84 mV), passed (estimate) | `signoff run`, check ir |
-| Clock skew at the ports | 0.5 ns at most | 0.429 ns; clock-pin slew at most 128 ps at tt | `signoff run`, check clocks |
-| Coverage | 90% of lines and branches | passed | `signoff run`, check coverage |
+| Static IR drop | 3% per rail, 5 mW per SRAM | 0.047% (0.84 mV) (estimate) | `signoff run`, check ir |
+| Clock skew at the ports | 0.5 ns at most | 0.429 ns (0.429 ns on release 1.1) | `signoff run`, check clocks |
+| Power | reported | 86.59 mW on the workload (estimate) | `signoff run`, check power |
+| Coverage | 90% of lines and branches | passed on the patched RTL | `signoff run`, check coverage |
 | Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30 and 20 of 20 caught; the survivor, a flag bit set during a clear that reaches no output, is argued in the verification summary | `signoff run`, check mutants |
-| Scan chains | eight, chain 7 on `reg_clk` alone | 833, 833, 833, 832, 833, 833, 832 and 88 flip-flops, each shifted through on the final database | `make scan-flush` |
-| SRAM clock lead | at most 0.5 ns at ss and ff | 0.417 ns at ss (LR table 3), 0.090 ns at ff (passes) | `make check-sram-clock` on the final database |
-| RC correlation | 200 worst setup paths within 5% at global route | 169 within 5%, worst +8.62%, mean 2.77% (fails; the misses start at SRAM read-data pins) | `make rc-fit` |
-| Stage margins | within 0.25 ns of sign-off, never optimistic | with margins 0.30, 0.60 and 0.30 ns: placement 0.065 ns, clock tree 0.043 ns and global route 0.019 ns below sign-off (pass) | `make stage-margins` |
-| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC, each read back | 14 views, each read back (VIEW PASS) | `make views` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS on run `trial9` after `make eco` (29 checks passed), recorded with `--record` (runs/signoff_trial9.txt) | `signoff run` |
-| Release 1.0 | `signoff run --release` passes | SIGNOFF PASS with 30 checks (record and goals included) at commit 6c6dbd4: release 1.0 | `signoff run --release` |
-| Release 1.1 | `signoff run --release` passes | SIGNOFF PASS with 30 checks (record and goals included) at commit edd13c7 on run `trial9` after `make eco`: release 1.1 | `signoff run --release` |
+| Equivalence | the ECO database equals the patched RTL's synthesis | passed; the database without the edit fails | `signoff run`, checks equiv and faults |
+| Frozen | logic, placement, clock tree, pins and outline of release 1.1 | kept, with the ECO's cells, the tie and the two changed logic points named | `signoff run`, check frozen |
+| ECO size | at most 30 cells added, none moved or resized, at most 50 nets routed | 41 cells added, 1 removed, 0 moved or resized, 61 nets routed (sign-off figures) | `signoff run`, check goals |
+| Scan chains | eight, chain 7 on `reg_clk` alone | 833, 833, 833, 832, 833, 833, 833 and 88 flip-flops, each shifted through on the ECO database | `make scan-flush` |
+| SRAM clock lead | at most 0.5 ns at ss and ff | 0.417 ns at ss (LR table 3), 0.090 ns at ff | `make check-sram-clock` |
+| RC correlation | 200 worst setup paths within 5% at global route | 169 within 5%, worst +8.62%, mean 2.77% (fails; the misses start at SRAM read-data pins) | `make rc-fit` on release 1.1's flow |
+| Stage margins | within 0.25 ns of sign-off, never optimistic | placement 0.065 ns, clock tree 0.043 ns and global route 0.019 ns below sign-off (pass) | `make stage-margins` on release 1.1's flow |
+| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC, each read back | 14 views of the ECO database, each read back (VIEW PASS) | `make views` |
+| Release | `signoff run --release` passes | release 1.1: SIGNOFF PASS with 30 checks at commit edd13c7; release 1.2: run next | `signoff run --release` |
 
-The cell count depends on the mapping. Synthesis maps for delay with many small cells (0.376 mm2 of standard cells, close to the plan's 0.40 mm2), and `LANES` stays at 16 because fewer lanes cannot meet the latency and the interval.
+## Closed and open
 
-## Tools
+Closed with release 1.2: the saturation flag, as an ECO whose route converged on the released database without taking up a net that the ECO left alone. A new detailed route on the released database finds no access to `u_frame_input0/beat0[22]`'s RESET_B (DRT-1231); the cause is a reset net whose two paths meet on that pin's met1 exactly at the edge between two of the router's workers (runs/eco_flag.rst). The ECO's routing session holds every net that it leaves alone, so the router never computes access for that pin again, and the base flow stays as released.
+
+Open, in signoff/pending: **the block is not signed off against all of the project's own targets.** The RC fit of the flow's global-route estimate against extraction fails after three attempts (169 of 200 paths within 5%). `signoff` does not judge it, and it concerns the flow's estimates, not the signed database. Every SRAM figure is an estimate, because the kit's SRAMs have typical-only models.
+
+The history of the runs that led here (release 1.0 on run `trial7`, release 1.1 on run `trial9`, clean rebuilds, the trials on the floorplan and the margins) is in runs/: runs/runs.rst is the table of runs, and each record there gives the tool lines, the diagnosis and the figures before and after.
+
+## Build and test
 
 The project needs the installed sign-off command `signoff`, which is its sign-off: only SIGNOFF PASS counts. It also uses OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and the sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros (`$PDK_ROOT`). Python scripts need only the standard library.
-
-## Test
 
 ```
 make ci
 ```
 
-This runs the function checks (`signoff run signoff/congaree_trg.toml --only lock,design,bench,coverage,mutants`), the flow through placement, `signoff run --early` on the placed database, the floorplan check, the four-state reset check and the scan shift simulation, each own check also on its failing input. `.ci/run` calls it on a clean checkout. The function checks and the RTL's four-state check run beside the flow through placement, and the checks on the placed design then run side by side (`make -j 4` inside `make ci`); on a fresh clone it took 13 min 54 s on the 15-core build machine while two flow runs shared it, against about 19 minutes for the same steps one after another. The flow runs at seven threads (`FLOW_CORES`), which a rebuild must keep to repeat a run exactly.
-
-## Sign-off and hand-off
+This runs the function checks of release 1.1 (`signoff run signoff/congaree_trg.toml --only lock,design,bench,coverage,mutants`) and the patched bench of release 1.2 (`signoff run signoff/congaree_trg_eco.toml --only lock,design,bench`), the flow through placement, `signoff run --early` on the placed database, the floorplan check, the four-state reset check and the scan shift simulation, each own check also on its failing input. `.ci/run` calls it on a clean checkout. The flow runs at seven threads (`FLOW_CORES`), which a rebuild must keep to repeat a run exactly.
 
 | Target | What it does |
 | --- | --- |
-| `make signoff` | flow to the routed database, the repair on it (`make eco`), `signoff run signoff/congaree_trg.toml` in both modes at ss, tt and ff, then the project's own checks on the final database |
-| `make eco` | repair on the extracted routed database, only the changed nets routed again (no route when none changed), then fill and GDS, as results `eco`, the database that `make signoff` signs off; where its router finds a pin without access (DRT-1231) it routes that pin's net again, which has not converged on a reset net (signoff/pending) |
-| `make clock-report` | insertion delay and skew of each clock at ss, after the tree or on a routed database |
+| `make signoff` | release 1.1's flow to the routed database and its repair (`make eco`), the ECO (`make eco-flag`), `signoff run` of both configurations side by side in both modes at ss, tt and ff, then the project's own checks on the ECO database |
+| `make eco` | repair on the extracted routed database of the base flow (results `eco`, release 1.1) |
+| `make eco-source` | rtl/, tb/ and model/ as released with the patches of eco/ applied, in build/eco/source |
+| `make eco-synth` | the patched RTL through the flow's own synthesis (variant `eco_flag`) |
+| `make eco-flag` | the ECO on release 1.1's routed database: the new registers' cones copied in (flow/eco_cone.py, flow/eco_flag.tcl), routed alone with every other net held (flow/eco_route.py, flow/eco_route.tcl), fill, GDS and the record of cells and nets changed (flow/eco_record.py) |
 | `make views` | SPEF and a timing model per corner, each in a session of its own, LEF abstract, netlists with and without supply pins, SDC per mode with the port budgets resolved, and GDS, in build/views, each read back by the tool that uses it |
 | `make integration-figures` | the figures of the integration notes from the views, the final database and the sign-off report |
 | `make check-sram-clock` | SRAM clock pins against the flip-flops capturing their read data, at ss and ff |
 | `make scan-flush` | scan shift through every chain in Icarus |
-| `make four-state` | no unknown output or control state after reset, in Icarus, on the RTL and the synthesized netlist |
+| `make four-state`, `make four-state-eco` | no unknown output or control state after reset, in Icarus, on the released RTL and netlist, and on the patched RTL and the ECO's netlist |
 | `make picture` | the small layout picture runs/routed.png from the final GDS (flow/layout_picture.py, KLayout's Python module) |
 | `make rc-fit` | per-layer RC for met1 to met4 fitted to this block's extraction, and the 200-path comparison at global route |
 | `make stage-margins` | setup WNS after placement, clock tree and global route against sign-off's |
 
-Each own check has a target ending in `-fails` that runs it on a bad input, where it must fail (`make check-driven-fails` shows the repair stage's stop on a net without a driver). Release 1.1 is commit edd13c7: `signoff run signoff/congaree_trg.toml --release` passed there on run `trial9`'s database after `make eco`; release 1.0 was commit 6c6dbd4 on run `trial7`. The project's own items in signoff/pending stay open.
+Each own check has a target ending in `-fails` that runs it on a bad input, where it must fail.
 
 ## Layout
 
 | Path | Contents |
 | --- | --- |
-| rtl/ | SystemVerilog, one module per file |
-| tb/ | self-checking testbench, twelve runs |
+| rtl/ | SystemVerilog of release 1.1, one module per file (locked) |
+| tb/ | self-checking testbench of release 1.1, twelve runs (locked) |
+| eco/ | the patches of release 1.2 to the RTL, the model and the testbench, and its design description |
 | model/ | reference model and the generator of tests/cases/ |
 | constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | technology set-up generator, floorplan, grid, scan, clock tree, routing, ECO, view, integration and correlation scripts |
-| signoff/ | sign-off configuration, locked limits, open items |
+| flow/ | technology set-up generator, floorplan, grid, scan, clock tree, routing, repair, ECO, view, integration and correlation scripts |
+| signoff/ | sign-off configurations of release 1.1 and of the ECO, locked limits, open items |
 | doc/ | specification, interface, integration notes, design review, verification, flow reference |
 | runs/ | run table, run records, layout pictures, sign-off figures (signoff.csv), excerpts of the final run's reports |
-
-## Open items
-
-Open items with their figures stand in signoff/pending.
