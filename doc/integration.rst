@@ -3,7 +3,7 @@ Congaree-TRG integration notes
 
 ``congaree_trg`` is a flat hard block of 2,339.48 × 1,799.60 um on sky130hd with seven SRAM macros inside. It is placed in the trigger ASIC four times, once per slice. Its function, ports and registers are given in the Congaree-TRG specification and the Congaree-TRG interface manual. These notes give what the chip needs to place, supply, clock, load and test it.
 
-The figures below come from run ``trial9`` (one ``make signoff`` from a fresh clone, flow of commit c125420 with the global-route margin of commit 6677bfc, RTL of commit 20974dd), after the repair on the routed database (results ``eco``), which changed no cell there: ``signoff run signoff/congaree_trg.toml --record`` gave SIGNOFF PASS with 29 checks (setup WNS +0.043 ns at ss, hold WNS +0.051 ns at ff, no DRC, LVS or antenna violation). Its views were built and read back by ``make views`` (14 views, each VIEW PASS), and ``make integration-figures`` took the figures from them and from that sign-off report (runs/integration_trial9.txt). Each SRAM clock pin arrives within 0.5 ns of its capture flip-flops (at worst 0.417 ns at ss, LR table 3). One of the project's own checks still fails, the RC fit; it judges the flow's estimates against extraction, not the signed database, and stands in signoff/pending. Figures that involve the SRAM macros are estimates, because the macros have typical-only models.
+The figures below are those of release 1.2: the database of run ``trial9`` (release 1.1, one ``make signoff`` from a fresh clone, flow of commit c125420, RTL of commit 20974dd, after the repair on the routed database), with the saturation flag added as an ECO (``make eco-flag``, results ``eco_flag``). ``signoff run signoff/congaree_trg_eco.toml --record`` on it gave SIGNOFF PASS with 31 checks (setup WNS +0.043 ns at ss, hold WNS +0.051 ns at ff, no DRC, LVS or antenna violation). Its views were built and read back by ``make views`` (14 views, each VIEW PASS), and ``make integration-figures`` took the figures from them and from that sign-off report (runs/integration_eco_flag.txt). The ECO left the outline, the pins, the supply straps and the clock tree's buffers of release 1.1 as they were (the new register is one more sink on an existing leaf), and its figures differ from release 1.1's (runs/integration_trial9.txt) by at most 3 ps, apart from the new bit 43 and scan chain 6. Each SRAM clock pin arrives within 0.5 ns of its capture flip-flops (at worst 0.417 ns at ss, LR table 3). One of the project's own checks still fails, the RC fit; it judges the flow's estimates against extraction, not the signed database, and stands in signoff/pending. Figures that involve the SRAM macros are estimates, because the macros have typical-only models.
 
 Hand-off views
 --------------
@@ -38,7 +38,7 @@ Pins
 
 Signal pins lie on the die edge. Each west and east pin is 1.0 × 0.3 um on met3, and each south pin is 0.28 × 1.0 um on met2. Coordinates are pin centres.
 
-.. list-table:: Pin edges (run ``trial9``, final database)
+.. list-table:: Pin edges (release 1.2, final database)
    :header-rows: 1
 
    * - Edge
@@ -67,7 +67,7 @@ Signal pins lie on the die edge. Each west and east pin is 1.0 × 0.3 um on met3
      -
      -
 
-.. list-table:: West streams and the clock and reset pins (run ``trial9``)
+.. list-table:: West streams and the clock and reset pins (release 1.2)
    :header-rows: 1
 
    * - Pins
@@ -92,7 +92,7 @@ Supplies
 
 The block has one supply pair, VDD and VSS, which also feeds the macros. The grid has met1 rails, vertical met4 straps and horizontal met5 straps, and both strap layers run to the die edge, where they form the supply pins. VDD and VSS alternate every half pitch.
 
-.. list-table:: Supply straps (run ``trial9``, final database)
+.. list-table:: Supply straps (release 1.2, final database)
    :header-rows: 1
 
    * - Layer
@@ -128,7 +128,7 @@ The specification's limit is a static IR drop of 3% of the supply on each rail, 
 
 Sign-off's analysis feeds each rail over its 195 met5 pin shapes. These include shapes along the whole length of every met5 strap, so the straps are held at the supply from end to end, which the parent cannot do when it joins the block at the strap ends. The figure below is therefore the drop inside the block for a parent that holds every met5 strap at the supply. A figure with the block fed at the west and east strap ends only has not been computed, and the parent must allow for the drop along the straps between its joints.
 
-.. list-table:: Static IR drop on the workload at tt (run ``trial9``, estimates)
+.. list-table:: Static IR drop on the workload at tt (release 1.2, estimates)
    :header-rows: 1
 
    * - Rail
@@ -146,7 +146,7 @@ Power
 
 The power comes from sign-off's analysis of the sustained workload of the testbench (run ``workload``, 542 us), with activity annotated on every pin. The activity was recorded without cell delays, so glitch power is left out. The macro figure is the power of the typical-only SRAM views (3.06 mW for each LR table and 4.42 mW for each weight macro) plus the 5 mW for each macro that the specification's IR target takes, so it is an estimate.
 
-.. list-table:: Power on the workload at tt_025C_1v80 (run ``trial9``, sign-off)
+.. list-table:: Power on the workload at tt_025C_1v80 (release 1.2, sign-off)
    :header-rows: 1
 
    * - Part
@@ -218,7 +218,7 @@ Clock insertion delay
 
 The port budgets count from the mean clock arrival at the registers of the block, and not from its clock pins. The parent must therefore balance the sinks that exchange data with the block against the block's own insertion delay, which the Liberty views carry as the clock tree path of each clock pin. A parent tool that balances with the timing model does this by itself.
 
-.. list-table:: Clock insertion delay from the clock pin (run ``trial9``)
+.. list-table:: Clock insertion delay from the clock pin (release 1.2)
    :header-rows: 1
 
    * - Clock
@@ -232,11 +232,11 @@ The port budgets count from the mean clock arrival at the registers of the block
    * - ``clk``
      - tt_025C_1v80
      - 2.460
-     - 2.097 to 2.706
+     - 2.097 to 2.708
    * - ``clk``
      - ff_n40C_1v95
      - 1.608
-     - 1.376 to 1.775
+     - 1.376 to 1.777
    * - ``reg_clk``
      - ss_100C_1v60
      - 0.994
@@ -257,7 +257,7 @@ Port timing
 
 The first table gives the port arcs of the Liberty views, from the clock pin of the block. They include the insertion delay, so an input must arrive at the setup figure before the edge at the clock pin and stay until the hold figure after it. The second table gives the slack of each interface against the specification's budgets, in an OpenSTA session with sign-off's functional constraints and extracted parasitics on the final database. Paths that touch a macro are estimates.
 
-.. list-table:: Port arcs of the Liberty views, worst over each group (run ``trial9``, ns)
+.. list-table:: Port arcs of the Liberty views, worst over each group (release 1.2, ns)
    :header-rows: 1
 
    * - Ports
@@ -277,9 +277,9 @@ The first table gives the port arcs of the Liberty views, from the clock pin of 
      - 1.285
    * - ``track_valid``, ``track_word``
      - ``clk`` to output at 10 fF
-     - 5.376 to 6.540
-     - 2.909 to 3.514
-     - 1.902 to 2.257
+     - 5.378 to 6.542
+     - 2.910 to 3.514
+     - 1.903 to 2.258
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - setup to ``reg_clk``
      - 0.833
@@ -296,7 +296,7 @@ The first table gives the port arcs of the Liberty views, from the clock pin of 
      - 1.156 to 1.372
      - 0.760 to 0.903
 
-.. list-table:: Slack against the specification's port budgets (run ``trial9``, ns)
+.. list-table:: Slack against the specification's port budgets (release 1.2, ns)
    :header-rows: 1
 
    * - Ports
@@ -305,12 +305,16 @@ The first table gives the port arcs of the Liberty views, from the clock pin of 
      - Hold slack ss / tt / ff
    * - ``hit*`` in
      - 5.0 max, 0.0 min
-     - 1.036 / 4.051 / 5.272
-     - 0.677 / 0.333 / 0.182
+     - 1.033 / 4.050 / 5.271
+     - 0.679 / 0.334 / 0.183
    * - ``track_valid``, ``track_word`` out
      - 6.3 max, 0.0 min
-     - 3.785 / 4.779 / 5.175
-     - 0.564 / 0.241 / 0.153
+     - 3.782 / 4.777 / 5.174
+     - 0.563 / 0.241 / 0.153
+   * - ``track_word[43]`` out (saturation flag)
+     - 6.3 max, 0.0 min
+     - 5.035 / 5.493 / 5.622
+     - 0.702 / 0.310 / 0.193
    * - register port in
      - 20.0 max, 0.0 min
      - 27.612 / 28.614 / 28.991
@@ -342,7 +346,7 @@ Scan
 
 ``scan_en`` at 1 selects the scan input of every scan flip-flop, opens every clock gate and holds every SRAM chip select high, so shifting cannot write a table. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. No chain mixes the two clocks, so they can shift in any phase to each other.
 
-.. list-table:: Scan chains (run ``trial9``, final database)
+.. list-table:: Scan chains (release 1.2, final database)
    :header-rows: 1
 
    * - Chain
@@ -354,12 +358,9 @@ Scan
    * - 3
      - ``clk``
      - 832
-   * - 4, 5
+   * - 4, 5, 6
      - ``clk``
      - 833 each
-   * - 6
-     - ``clk``
-     - 832
    * - 7
      - ``reg_clk``
      - 88
@@ -379,5 +380,5 @@ Estimates
 The SRAM macros of the PDK have a typical view only (tt, 1.8 V, 25 C), which stands in at every corner with its delays derated by 10%. The following figures rest on it and are estimates:
 
 - every timing arc through a macro, in the Liberty views and in the block's own timing, including the half-cycle read paths of the lookups and the weight fetches
-- the setup WNS of the block (+0.043 ns at ss in run ``trial9``)
+- the setup WNS of the block (+0.043 ns at ss on release 1.2)
 - the power of the macros, and with it the static IR drop of the block

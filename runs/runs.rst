@@ -476,3 +476,13 @@ One row per run of the flow that decided something. Setup figures are at ss_100C
      - 0
      - 4.2101e6 um2 die, 52,195 cells
      - One make signoff from a clean checkout with the figures on record (commit fec132b); runs/signoff_clean_fec132b.txt
+   * - eco_flag, the saturation-flag ECO on the release 1.1 database
+     - 20974dd with eco/rtl.patch
+     - make eco-flag on run trial9's database after make eco: 41 cells added, 1 removed, none moved or resized, 61 nets routed, 58,286 nets unchanged; signoff run signoff/congaree_trg_eco.toml --record gave SIGNOFF PASS with 31 checks (frozen, equiv, goals and faults included)
+     - +0.043
+     - 0.00
+     - +0.051
+     - 0
+     - 0
+     - 4.2101e6 um2 die, 52,162 cells
+     - Saturation flag as an ECO (release 1.2); runs/eco_flag.rst, runs/signoff_eco_flag.txt
