@@ -131,3 +131,5 @@ Release 1.2 adds the saturation flag in track word bit 43 as an ECO. The testben
 The patched model sets the flag when ``y[o] >> 2`` of either output lies outside -32768..32767, and its self-check gained hand-computed values on both sides of both ends of the range. Its generator rebuilds every released case and leaves it as released where no word changes. Only ``fitter`` gains the flag (two of its five words), so the patched cases are ``fitter_flag`` and the new ``saturation`` case, which saturates each output alone, both and neither at ``y >> 2`` of 32767, 32768, -32768 and -32769. The generator also runs the saturation case against eleven wrong flags (none, one output only, both needed, an edge one step in or out, 15 or 17 bits, before the shift, rounded towards zero, an output merely at its limit), and each changes a word. The patched testbench plays ``fitter_flag`` and ``saturation`` in run ``fitter``, and compares every bit of every word, bit 43 included. Its check that ``track_word`` is 0 while ``track_valid`` is low covers the flag too.
 
 Seven faults on the flag logic stand in the ECO configuration, and the bench must fail on each: the flag stuck at 0, taken from z only, from the angle only, only when both saturate, with the edge at bit 14 or bit 16, and kept after a valid word. A further fault puts the release 1.1 database in place of the ECO's, and ``equiv`` must fail on it. In ``signoff run signoff/congaree_trg_eco.toml`` on the ECO database, the bench passed in all twelve runs, coverage reached its bars, 29 of 30 mutants and 20 of 20 in control logic were caught (the survivor is the SL0 flag bit of release 1.1, in locked RTL), gatesim passed, and all eight faults were caught.
+
+Release 1.2, ``signoff run signoff/congaree_trg_eco.toml --release`` on the ECO database at commit cf4c062, passed every check that ``signoff`` makes (32 checks, lock, record, goals, frozen, equiv and faults included; runs/signoff_release_1_2.txt).

@@ -6,7 +6,7 @@ Release 1.2 makes track word bit 43 the saturation flag: 1 when ``y[o] >> 2`` of
 The base
 --------
 
-``make signoff`` from a fresh clone (``/var/cache/congaree_clean12``, empty build folder and HOME, seven flow threads) rebuilt the released flow to ``eco/6_final.odb`` in 1 h 27 min. Its SHA-1 is 24adc868, the same as release 1.1's, so the ECO starts from the released database bit for bit. The base configuration on it is recorded in section Sign-off.
+A fresh clone of commit 6687804 in /var/cache/congaree_clean12, with an empty build folder and HOME, rebuilt the released flow with ``make eco`` (seven threads, 03:29 to 04:56 UTC). Its ``eco/6_final.odb`` has the SHA-1 24adc868 of release 1.1's, so the ECO starts from the released database bit for bit. ``make eco-flag`` then ran in the same clone at the ECO's later commits, and ``make signoff`` at commit d75e70d ran both configurations side by side and the own checks (runs/signoff_clean_d75e70d.txt). ``signoff run signoff/congaree_trg.toml`` on the rebuilt base gave SIGNOFF PASS with 29 checks, ``record`` among them (17 of 17 figures within 2% of release 1.1's), and the ECO configuration SIGNOFF PASS with 31 checks. A single ``make signoff`` from an empty build folder at the final commit was not run in this session.
 
 The edit
 --------

@@ -486,3 +486,23 @@ One row per run of the flow that decided something. Setup figures are at ss_100C
      - 0
      - 4.2101e6 um2 die, 52,162 cells
      - Saturation flag as an ECO (release 1.2); runs/eco_flag.rst, runs/signoff_eco_flag.txt
+   * - clean d75e70d, make signoff in a fresh clone
+     - 20974dd with eco/rtl.patch
+     - fresh clone of 6687804 with an empty build folder and HOME: make eco rebuilt release 1.1 (SHA-1 24adc868, as released); make eco-flag at 80bdfa4 and a7dc702; make signoff at d75e70d: SIGNOFF PASS for both configurations (29 and 31 checks, record included); own checks pass except RC fit
+     - +0.043
+     - 0.00
+     - +0.051
+     - 0
+     - 0
+     - 4.2101e6 um2 die, 52,162 cells
+     - runs/signoff_clean_d75e70d.txt
+   * - release 1.2, signoff --release on the ECO database
+     - 20974dd with eco/rtl.patch
+     - sign-off only, 6 threads, 27 minutes; SIGNOFF PASS with 32 checks (lock, record, goals, frozen, equiv and faults included); release 1.2
+     - +0.043
+     - 0.00
+     - +0.051
+     - 0
+     - 0
+     - 4.2101e6 um2 die, 52,162 cells
+     - Release 1.2 (commit cf4c062); runs/signoff_release_1_2.txt
