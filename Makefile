@@ -19,7 +19,7 @@ FLOW_STAMPS := $(FLOW_BUILD)/stamps
 # changes only when one of them does, and the flow's results depend on the stamps (flow/config.mk)
 STAGE_INPUTS_synth := flow/make_platform.py
 STAGE_INPUTS_floorplan := flow/floorplan_size.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl \
-	flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl $(FLOW_BUILD)/platform/sky130hd/config.mk
+	flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/rc_table.tcl $(FLOW_BUILD)/platform/sky130hd/config.mk
 STAGE_INPUTS_macro_place := flow/macro_place.tcl flow/regions.tcl
 STAGE_INPUTS_place := flow/scan_stitch.tcl
 STAGE_INPUTS_detail_place := flow/tie_padding.tcl
@@ -101,50 +101,6 @@ eco: route
 	    ECO_SOURCE=$(CURDIR)/$(FLOW_RESULTS)/5_route.odb FLOW_VARIANT=$(ECO_VARIANT) && \
 	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds && \
 	  mv $(FLOW_STAMPS)/eco.new $(FLOW_STAMPS)/eco.sum; \
-	fi
-
-# release 1.2: the saturation flag in track word bit 43, as an ECO on the release 1.1 database
-# (make eco). rtl/, tb/ and model/ stay as released; eco/*.patch makes the new function in a copy,
-# in which files that come out unchanged keep their dates.
-ECO_SOURCE_DIR := build/eco/source
-ECO_FLAG_VARIANT := eco_flag
-ECO_FLAG_RESULTS := $(FLOW_BUILD)/results/sky130hd/congaree_trg/$(ECO_FLAG_VARIANT)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-
-.PHONY: eco-source eco-synth
-
-eco-source:
-	rm -rf $(ECO_SOURCE_DIR).new && mkdir -p $(ECO_SOURCE_DIR).new $(ECO_SOURCE_DIR)
-	cp -r rtl tb model $(ECO_SOURCE_DIR).new/
-	for patch in eco/*.patch; do patch -s -p1 -d $(ECO_SOURCE_DIR).new < $$patch || exit 1; done
-	rsync -rc --delete $(ECO_SOURCE_DIR).new/ $(ECO_SOURCE_DIR)/
-	rm -rf $(ECO_SOURCE_DIR).new
-
-# the patched RTL through the flow's own synthesis, as a variant of its own
-eco-synth: eco-source flow-stamps
-	$(ORFS) FLOW_VARIANT=$(ECO_FLAG_VARIANT) VERILOG_FILES="$(addprefix $(CURDIR)/$(ECO_SOURCE_DIR)/,$(RTL_FILES))" synth
-
-# the ECO on the routed database (flow/eco_flag.tcl): the new registers' cones from the patched
-# synthesis (flow/eco_cone.py), placed beside their loads and routed alone (flow/eco_route.*), then
-# fill, reports and GDS; skipped when neither the scripts, the cones nor the base changed
-ECO_FLAG_INPUTS := flow/eco_flag.tcl flow/eco_route.tcl flow/eco_route.py flow/eco_record.py flow/check_driven.tcl \
-	flow/tie_padding.tcl constraints/func.sdc
-.PHONY: eco-flag
-eco-flag: eco eco-synth
-	python3 flow/eco_cone.py --released $(FLOW_RESULTS)/1_2_yosys.v --patched $(ECO_FLAG_RESULTS)/1_2_yosys.v \
-	  --liberty $(FLOW_BUILD)/platform/sky130hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib --out $(ECO_FLAG_RESULTS)/cone.json
-	@sha256sum $(ECO_FLAG_INPUTS) $(ECO_FLAG_RESULTS)/cone.json $(ECO_RESULTS)/5_route.odb > $(FLOW_STAMPS)/eco_flag.new
-	@if cmp -s $(FLOW_STAMPS)/eco_flag.new $(FLOW_STAMPS)/eco_flag.sum && [ -f $(ECO_FLAG_RESULTS)/6_final.gds ]; then \
-	  echo "eco-flag: scripts, cones and base unchanged, $(ECO_FLAG_RESULTS) kept"; \
-	else \
-	  rm -f $(FLOW_STAMPS)/eco_flag.sum $(ECO_FLAG_RESULTS)/6_final.gds && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_flag.tcl RUN_LOG_NAME_STEM=5_eco_flag \
-	    ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS)/5_route.odb ECO_CONE=$(CURDIR)/$(ECO_FLAG_RESULTS)/cone.json \
-	    ECO_SCAN_CHAINS=$(CURDIR)/$(FLOW_REPORTS)/scan_chains.txt FLOW_VARIANT=$(ECO_FLAG_VARIANT) && \
-	  $(ORFS) FLOW_VARIANT=$(ECO_FLAG_VARIANT) do-finish do-gds && \
-	  openroad -python -exit -no_splash flow/eco_record.py --released $(ECO_RESULTS)/6_final.odb \
-	    --eco $(ECO_FLAG_RESULTS)/6_final.odb --out $(SIGNOFF_REPORTS)/eco_record.txt && \
-	  mv $(FLOW_STAMPS)/eco_flag.new $(FLOW_STAMPS)/eco_flag.sum; \
 	fi
 
 # hand-off views of the final database: SPEF and a timing model for each corner, each in a session
@@ -244,12 +200,9 @@ check-floorplan-fails:
 place-timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl TIMING_STAGE=3_place
 
-# the databases signed off: release 1.1, the flow's own after the repair on the routed database
-# (make eco), and release 1.2, the ECO on it (make eco-flag), on which the own checks run
-BASE_SIGNOFF_OUT = build/signoff/congaree_trg
-SIGNOFF_RESULTS = $(ECO_FLAG_RESULTS)
-SIGNOFF_REPORTS = $(FLOW_BUILD)/reports/sky130hd/congaree_trg/$(ECO_FLAG_VARIANT)
-SIGNOFF_OUT = build/signoff/congaree_trg_eco
+# the database signed off: the flow's own after the repair on the routed database (make eco)
+SIGNOFF_RESULTS = $(ECO_RESULTS)
+SIGNOFF_OUT = build/signoff/congaree_trg
 
 # per-layer resistance and capacitance fitted to this block's extraction, and the global-route
 # estimate of the 200 worst setup paths against their extracted delay, within 5%
@@ -268,7 +221,7 @@ rc-fit-fails:
 # setup WNS after placement, clock tree and global route against sign-off's, within 0.25 ns and
 # never above it
 stage-margins:
-	python3 flow/stage_margins.py --results $(FLOW_RESULTS) --report $(BASE_SIGNOFF_OUT)/report.json \
+	python3 flow/stage_margins.py --results $(FLOW_RESULTS) --report $(SIGNOFF_OUT)/report.json \
 	  --out build/stage_margins
 
 # the check must fail against a sign-off WNS of -3 ns
@@ -276,36 +229,23 @@ stage-margins-fails:
 	! python3 flow/stage_margins.py --results $(FLOW_RESULTS) --report tests/cases/stage_signoff_report.json \
 	  --out build/stage_margins/bad_report
 
-# small picture of the final layout for the README and the run records (flow/layout_picture.py),
-# and one of the ECO's neighbourhood with its new cells outlined (flow/eco_picture.py)
-.PHONY: picture eco-picture
+# small picture of the final layout for the README and the run records (flow/layout_picture.py)
+.PHONY: picture
 picture:
 	$${PYTHON_EXE:?PYTHON_EXE must name a Python with the klayout module} flow/layout_picture.py \
 	  $(SIGNOFF_RESULTS)/6_final.gds runs/routed.png
 
-eco-picture:
-	openroad -python -exit -no_splash flow/eco_cells.py $(ECO_RESULTS)/6_final.odb $(SIGNOFF_RESULTS)/6_final.odb \
-	  build/eco/new_cells.json
-	$${PYTHON_EXE:?PYTHON_EXE must name a Python with the klayout module} flow/eco_picture.py \
-	  $(SIGNOFF_RESULTS)/6_final.gds build/eco/new_cells.json 2250 840 2340 900 runs/eco_flag.png
-
-# whole sign-off: the flow to GDS and the ECO, the sign-off command on release 1.1 and on the ECO
-# (side by side), and the project's own checks on the ECO database, which all run even when one of
-# them fails
-
-ECO_SIGNOFF_CONFIG := signoff/congaree_trg_eco.toml
-
+# whole sign-off: the flow to GDS with the repair on the routed database, the sign-off command in
+# both modes at ss, tt and ff, then the project's own checks on the same database, which all run
+# even when one of them fails
 .PHONY: signoff
-signoff: eco-flag
+signoff: eco
 	status=0; \
 	mkdir -p build/signoff; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BASE_SIGNOFF_OUT) > build/signoff/congaree_trg.log 2>&1 & base=$$!; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
-	wait $$base || status=1; \
-	cat build/signoff/congaree_trg.log; \
-	for check in views integration-figures integration-figures-fails check-sram-clock check-floorplan scan-flush four-state-eco four-state-fails four-state-netlist-fails check-driven-fails rc-fit rc-fit-fails stage-margins stage-margins-fails; do \
-	  $(MAKE) --no-print-directory $$check SCAN_ODB=$(SIGNOFF_RESULTS)/6_final.odb SCAN_CHAIN_REPORT=$(SIGNOFF_REPORTS)/scan_chains.txt \
-	    PLACED_ODB=$(SIGNOFF_RESULTS)/6_final.odb || { echo "FAILED: $$check"; status=1; }; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	for check in views integration-figures integration-figures-fails check-sram-clock check-floorplan scan-flush four-state four-state-fails four-state-netlist-fails check-driven-fails rc-fit rc-fit-fails stage-margins stage-margins-fails; do \
+	  $(MAKE) --no-print-directory $$check SCAN_ODB=$(SIGNOFF_RESULTS)/6_final.odb PLACED_ODB=$(SIGNOFF_RESULTS)/6_final.odb \
+	    || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -315,15 +255,15 @@ signoff: eco-flag
 SIGNOFF_CONFIG := signoff/congaree_trg.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-function ci-place ci-early ci-floorplan four-state four-state-eco four-state-fails four-state-netlist-fails
+.PHONY: ci ci-function ci-place ci-early ci-floorplan four-state four-state-fails four-state-netlist-fails
 
 # The function checks and the RTL's four-state check run beside the flow; the checks on the placed
 # design run side by side once placement is done. Output is kept together by target.
 ci:
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-jobs
 
-.PHONY: ci-jobs ci-netlist ci-scan ci-eco-function
-ci-jobs: ci-function ci-eco-function four-state-fails ci-early ci-floorplan ci-netlist ci-scan
+.PHONY: ci-jobs ci-netlist ci-scan
+ci-jobs: ci-function four-state-fails ci-early ci-floorplan ci-netlist ci-scan
 
 ci-netlist: ci-place
 	$(MAKE) --no-print-directory four-state four-state-netlist-fails
@@ -333,10 +273,6 @@ ci-scan: ci-place
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
-
-# the patched design of release 1.2 on the patched bench
-ci-eco-function: eco-source
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci-eco-function
 
 # The floorplan check runs on the legalized placement, because check_power_grid needs every cell on
 # its row and a halo holds no cell only after legalization.
@@ -358,13 +294,6 @@ four-state:
 four-state-fails:
 	! tests/four_state/run.sh +skip_reset
 	grep -E "^FOUR-STATE FAIL: [1-9][0-9]* of" build/four_state/rtl_skip_reset/reset.log
-
-# the same on the patched RTL and its synthesis, which equiv proves equal to the ECO database in
-# functional mode. The scan-stitched final netlist fails here only on scan_out[1] to scan_out[3],
-# which follow chain-end flip-flops without a reset.
-four-state-eco: eco-source
-	DESIGN_JSON=eco/design.json tests/four_state/run.sh
-	tests/four_state/run.sh $(ECO_FLAG_RESULTS)/1_2_yosys.v
 
 four-state-netlist-fails:
 	! tests/four_state/run.sh $(FLOW_RESULTS)/1_2_yosys.v +skip_reset

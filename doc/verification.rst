@@ -126,10 +126,10 @@ Release 1.1, ``signoff run signoff/congaree_trg.toml --release`` on run ``trial9
 Release 1.2
 -----------
 
-Release 1.2 adds the saturation flag in track word bit 43 as an ECO. The testbench, the model and the RTL of release 1.1 stay as they are. The patched copies (``make eco-source``) are what ``signoff/congaree_trg_eco.toml`` verifies, through eco/design.json.
+Release 1.2 added the saturation flag in track word bit 43 as an ECO, with the RTL, model and testbench changes kept as patches at commit cf4c062. The main line now carries them in rtl/, tb/ and model/, and the testbench equals release 1.2's, so the description below applies to the main line's own bench and configuration.
 
 The patched model sets the flag when ``y[o] >> 2`` of either output lies outside -32768..32767, and its self-check gained hand-computed values on both sides of both ends of the range. Its generator rebuilds every released case and leaves it as released where no word changes. Only ``fitter`` gains the flag (two of its five words), so the patched cases are ``fitter_flag`` and the new ``saturation`` case, which saturates each output alone, both and neither at ``y >> 2`` of 32767, 32768, -32768 and -32769. The generator also runs the saturation case against eleven wrong flags (none, one output only, both needed, an edge one step in or out, 15 or 17 bits, before the shift, rounded towards zero, an output merely at its limit), and each changes a word. The patched testbench plays ``fitter_flag`` and ``saturation`` in run ``fitter``, and compares every bit of every word, bit 43 included. Its check that ``track_word`` is 0 while ``track_valid`` is low covers the flag too.
 
-Seven faults on the flag logic stand in the ECO configuration, and the bench must fail on each: the flag stuck at 0, taken from z only, from the angle only, only when both saturate, with the edge at bit 14 or bit 16, and kept after a valid word. A further fault puts the release 1.1 database in place of the ECO's, and ``equiv`` must fail on it. In ``signoff run signoff/congaree_trg_eco.toml`` on the ECO database, the bench passed in all twelve runs, coverage reached its bars, 29 of 30 mutants and 20 of 20 in control logic were caught (the survivor is the SL0 flag bit of release 1.1, in locked RTL), gatesim passed, and all eight faults were caught.
+Seven faults on the flag logic stand in signoff/congaree_trg.toml, and the bench must fail on each: the flag stuck at 0, taken from z only, from the angle only, only when both saturate, with the edge at bit 14 or bit 16, and kept after a valid word. In release 1.2's ECO configuration a further fault put the release 1.1 database in place of the ECO's, and ``equiv`` had to fail on it. In ``signoff run signoff/congaree_trg_eco.toml`` on the ECO database, the bench passed in all twelve runs, coverage reached its bars, 29 of 30 mutants and 20 of 20 in control logic were caught (the survivor is the SL0 flag bit of release 1.1, in locked RTL), gatesim passed, and all eight faults were caught.
 
 Release 1.2, ``signoff run signoff/congaree_trg_eco.toml --release`` on the ECO database at commit cf4c062, passed every check that ``signoff`` makes (32 checks, lock, record, goals, frozen, equiv and faults included; runs/signoff_release_1_2.txt).

@@ -51,6 +51,9 @@ export MACRO_PLACE_HALO = 10 10
 export STARTING_UTILIZATION = 0.46
 export DIE_ASPECT_RATIO = 1.3
 export CORE_MARGIN = 10
+# the per-layer resistance and capacitance fitted to this block's extraction (flow/rc_fit.py), in
+# place of the platform's table, from the floorplan on
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc_table.tcl
 
 # place
 # the cells fill under a fifth of the core outside the macros; a low target keeps their clusters

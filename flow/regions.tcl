@@ -19,12 +19,14 @@ set table_height [expr {[$table_master getHeight] / $micron}]
 set weight_width [expr {[$weight_master getWidth] / $micron}]
 set weight_height [expr {[$weight_master getHeight] / $micron}]
 
-# SRAM rows routed where each top edge lies 0.8 um above a multiple of 6.9 um, so every macro is
-# moved toward the middle band until its top edge does
+# Each SRAM top edge lies 0.6 um above a multiple of the 6.9 um gcell grid, so that the macro's
+# obstructions leave the gcell row of its top-edge pins open upward and the global router does not
+# detour those nets along the edge (run trial8, runs/closure.rst); every macro is moved toward the
+# middle band until its top edge does
 proc aligned_top {top direction} {
-  set steps [expr {($top - 0.8) / 6.9}]
+  set steps [expr {($top - 0.6) / 6.9}]
   set steps [expr {$direction eq "down" ? floor($steps) : ceil($steps)}]
-  return [expr {$steps * 6.9 + 0.8}]
+  return [expr {$steps * 6.9 + 0.6}]
 }
 
 set north_top [aligned_top [expr {$core_top - $channel}] down]

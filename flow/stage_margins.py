@@ -33,7 +33,7 @@ def arguments():
     parser.add_argument("--liberty", nargs="+", default=[
         os.path.join(PLATFORM, "lib/sky130_fd_sc_hd__ss_100C_1v60.lib"),
         *sorted(glob.glob(os.path.join(PLATFORM, "sram/*.lib")))])
-    parser.add_argument("--rc", default=os.path.join(PLATFORM, "setRC.tcl"))
+    parser.add_argument("--rc", default=os.path.join(PROJECT, "flow/rc_table.tcl"))
     parser.add_argument("--report", default=os.path.join(PROJECT, "build/signoff/congaree_trg/report.json"))
     parser.add_argument("--figure", default="setup_slack_func_ss_100C_1v60_ns")
     parser.add_argument("--config", default=os.path.join(PROJECT, "flow/config.mk"))

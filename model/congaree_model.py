@@ -290,6 +290,14 @@ def output_value(y):
     return max(-32768, min(32767, y >> 2))
 
 
+def output_saturated(y):
+    return not -32768 <= y >> 2 <= 32767
+
+
+def saturation_flag(sums):
+    return int(any(output_saturated(y) for y in sums))
+
+
 def output_sums(hidden, weights):
     return [check_accumulator(weights.bias[HIDDEN + o] + sum(h * w for h, w in zip(hidden, weights.w2[o])))
             for o in range(2)]
@@ -297,7 +305,8 @@ def output_sums(hidden, weights):
 
 def fit(x, weights):
     hidden = [hidden_value(a) for a in hidden_sums(x, weights)]
-    return [output_value(y) for y in output_sums(hidden, weights)]
+    sums = output_sums(hidden, weights)
+    return [output_value(y) for y in sums], saturation_flag(sums)
 
 
 # weight memory layout
@@ -360,12 +369,13 @@ def expert_words(expert, weights):
 
 # track word
 
-def track_word(outputs, seed, mask, expert, frame_number):
+def track_word(outputs, saturated, seed, mask, expert, frame_number):
     return ((outputs[0] & 0xFFFF)
             | (outputs[1] & 0xFFFF) << 16
             | seed << 32
             | mask << 36
             | expert << 40
+            | saturated << 43
             | (frame_number & FRAME_NUMBER_MASK) << 44)
 
 
@@ -382,6 +392,7 @@ class Track:
     expert: int
     inputs: list
     outputs: list
+    saturated: int
     word: int
 
 
@@ -512,13 +523,13 @@ class Slice:
 
         # t5 to t48 fitter
         expert = expert_of(mask)
-        outputs = fit(inputs, read_expert(self.weights, expert))
-        word = track_word(outputs, seed, mask, expert, self.frame_number)
+        outputs, saturated = fit(inputs, read_expert(self.weights, expert))
+        word = track_word(outputs, saturated, seed, mask, expert, self.frame_number)
 
         # counted here, every word is sent before a case ends
         self.count("tracks")
         result.track = Track(self.frame_index, self.frame_number, beat3, beat3 + TRACK_LATENCY,
-                             seed, mask, expert, inputs, outputs, word)
+                             seed, mask, expert, inputs, outputs, saturated, word)
         return result
 
     def run(self, frames):
@@ -631,10 +642,20 @@ def self_check():
     weights.bias[33] = -5
     weights.w2[0][0] = 4
     weights.w2[1][0] = -1
-    expect("fit", fit([0] * INPUTS, weights), [127, -33])
+    expect("fit", fit([0] * INPUTS, weights), ([127, -33], 0))
     weights.w2[0] = [127] * HIDDEN
     weights.bias = [32767] * (HIDDEN + 2)
-    expect("saturation", fit([0] * INPUTS, weights)[0], 32767)
+    expect("saturation", fit([0] * INPUTS, weights), ([32767, 8160], 1))
+
+    # saturation flag at the ends of the output range
+    for y, flag in ((131068, False), (131071, False), (131072, True), (131075, True),
+                    (-131069, False), (-131072, False), (-131073, True), (-131076, True),
+                    ((1 << 23) - 1, True), (-(1 << 23), True), (0, False)):
+        expect(f"flag of y = {y}", output_saturated(y), flag)
+    expect("flag from z", saturation_flag([131072, 0]), 1)
+    expect("flag from angle", saturation_flag([-5, -131073]), 1)
+    expect("flag from both", saturation_flag([-131073, 131072]), 1)
+    expect("no flag at the edges", saturation_flag([131071, -131072]), 0)
 
     # weight memory layout round trip
     expect("bias word", fetch_fields(4, 0, 0), [("bias", (32,), 0, 16), ("bias", (33,), 16, 16)])
@@ -649,7 +670,8 @@ def self_check():
     expect("weights round trip", read_expert(memories, 1), weights)
 
     # track word packing
-    expect("track word", track_word([-1, 0x1234], 5, 0b1011, 3, 0x12345), 0x123453B51234FFFF)
+    expect("track word", track_word([-1, 0x1234], 0, 5, 0b1011, 3, 0x12345), 0x123453B51234FFFF)
+    expect("track word with flag", track_word([32767, -32768], 1, 15, 0b1110, 1, 0xFFFFF), 0xFFFFF9EF80007FFF)
 
     # busy window and latency
     blank = [0] * SEGMENTS

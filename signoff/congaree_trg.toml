@@ -99,11 +99,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops become scan flip-flops after floorplanning and are stitched into eight chains after global placement; the scan ports stand in the RTL with scan_out tied low"
 
-[[allow]]
-what = "constant_output"
-names = ["track_word[43]"]
-reason = "bit 43 of the track word is 0 by the specification's track word layout, between the expert field and the frame number"
-
 # clock-domain crossings and asynchronous inputs
 [[crossing]]
 scheme = "reset"
@@ -125,3 +120,39 @@ reason = "the register port holds address, data and direction from the request u
 scheme = "qualified"
 from = ["u_register_file.core_rdata"]
 reason = "the core side holds the read data from the acknowledge until the next request, and the register port takes it only after the synchronized acknowledge"
+
+# faults on the flag logic
+[[fault]]
+name = "flag_stuck_at_zero"
+build = '''sed -i "s/assign saturated = .*/assign saturated = 1'b0;/" rtl/output_stage.sv'''
+fails = "bench"
+
+[[fault]]
+name = "flag_from_z_only"
+build = '''sed -i "s/assign saturated = saturates(angle_sum\[23:2\]) | /assign saturated = /" rtl/output_stage.sv'''
+fails = "bench"
+
+[[fault]]
+name = "flag_from_angle_only"
+build = '''sed -i "s/ | saturates(z_sum\[23:2\]);/;/" rtl/output_stage.sv'''
+fails = "bench"
+
+[[fault]]
+name = "flag_when_both_saturate"
+build = '''sed -i "s/) | saturates(z_sum/) \& saturates(z_sum/" rtl/output_stage.sv'''
+fails = "bench"
+
+[[fault]]
+name = "flag_edge_from_bit_14"
+build = '''sed -i "s/value\[21:15\] != {7{value\[21\]}}/value[21:14] != {8{value[21]}}/" rtl/output_stage.sv'''
+fails = "bench"
+
+[[fault]]
+name = "flag_edge_from_bit_16"
+build = '''sed -i "s/value\[21:15\] != {7{value\[21\]}}/value[21:16] != {6{value[21]}}/" rtl/output_stage.sv'''
+fails = "bench"
+
+[[fault]]
+name = "flag_kept_after_valid"
+build = '''sed -i "s/track_word <= word_valid ? word : '0;/track_word <= word_valid ? word : track_word \& 64'h0000_0800_0000_0000;/" rtl/output_stage.sv'''
+fails = "bench"

@@ -14,6 +14,18 @@ The ECO (`make eco-flag`, runs/eco_flag.rst) copies the fan-in cone of the new r
 
 `signoff run signoff/congaree_trg_eco.toml --release` on the ECO database at that commit gave SIGNOFF PASS with 32 checks, record and goals included (runs/signoff_release_1_2.txt), with `frozen` against the release 1.1 database and `equiv` against the synthesis of the patched RTL among its checks. In a fresh clone with an empty build folder, `make eco` rebuilt release 1.1's database bit for bit (SHA-1 24adc868), and `make signoff` then gave SIGNOFF PASS for both configurations there: 29 checks on the rebuilt release 1.1 database, whose figures repeat the recorded ones, and 31 on the ECO database (runs/signoff_clean_d75e70d.txt). In that clone `make eco-flag` ran at two of the ECO's commits before `make signoff`; one uninterrupted `make signoff` from an empty folder at the final commit has not been run.
 
+## Main line
+
+The main line carries release 1.2's function in rtl/, tb/ and model/: the saturation flag is part of the output stage's RTL, and the testbench equals release 1.2's. The ECO's patches, its make targets and its sign-off configuration are retired, and `make signoff` builds the whole block from rtl/ with the flow of flow/. Work toward release 1.3 (a clock tree designed from the placement of its sinks, the SRAM rows on the global-route grid and the fitted RC table from the floorplan on) is under way; until its run is recorded, the figures below are those of release 1.2.
+
+Each release is rebuilt from its own commit, in a clone with an empty build folder:
+
+| Release | Commit | Command |
+| --- | --- | --- |
+| 1.0 | 6c6dbd4 | `make signoff` (flow to GDS, sign-off of results `base`) |
+| 1.1 | edd13c7 | `make signoff` (flow, repair on the routed database, sign-off of results `eco`) |
+| 1.2 | cf4c062 | `make signoff` (release 1.1's flow, then the ECO with `make eco-flag`, sign-off of both) |
+
 ## Targets and results
 
 Figures come from `signoff run signoff/congaree_trg_eco.toml --record` on the ECO database (runs/signoff_eco_flag.txt, SIGNOFF PASS with 31 checks) and from the own checks of the same database (views, integration figures, SRAM clock lead, floorplan, scan flush, four-state), unless another source is named. Every figure that involves an SRAM macro rests on typical-only models and is an estimate.
@@ -26,7 +38,7 @@ Figures come from `signoff run signoff/congaree_trg_eco.toml --record` on the EC
 | Track interval | at most 40 cycles | 40 cycles under sustained load | testbench run `workload` |
 | Saturation flag | bit 43 set when either output saturates | every edge case of both outputs, alone, both and neither | testbench run `fitter` (patched) |
 | Output budget | `track_word` valid 6.3 ns before the edge | `track_word[43]` 5.035 ns of setup slack at ss (hold 0.702 ns); the whole bus 3.782 ns | `make integration-figures` (flow/port_slack.tcl) |
-| Cells | about 37,000 (estimate); planned 52,000 at 16 lanes, at most 74,000 | 52,162 after synthesis of the patched RTL | `make eco-synth` |
+| Cells | about 37,000 (estimate); planned 52,000 at 16 lanes, at most 74,000 | 52,162 after synthesis of the patched RTL | `make eco-synth` at commit cf4c062 |
 | Outline | width 1.3 times height, 46% starting utilization | 2339.48 x 1799.60 um, ratio 1.3000 | `signoff run`, check placement |
 | Routing layers | signals met1 to met4, grid on met4 and met5 | 0 routing violations, met5 free of signals | `signoff run`, check routing |
 | Antenna | no net over the kit's ratio | none | `signoff run`, check antenna |
@@ -62,20 +74,17 @@ The project needs the installed sign-off command `signoff`, which is its sign-of
 make ci
 ```
 
-This runs the function checks of release 1.1 (`signoff run signoff/congaree_trg.toml --only lock,design,bench,coverage,mutants`) and the patched bench of release 1.2 (`signoff run signoff/congaree_trg_eco.toml --only lock,design,bench`), the flow through placement, `signoff run --early` on the placed database, the floorplan check, the four-state reset check and the scan shift simulation, each own check also on its failing input. `.ci/run` calls it on a clean checkout. The flow runs at seven threads (`FLOW_CORES`), which a rebuild must keep to repeat a run exactly.
+This runs the function checks (`signoff run signoff/congaree_trg.toml --only lock,design,bench,coverage,mutants`), the flow through placement, `signoff run --early` on the placed database, the floorplan check, the four-state reset check and the scan shift simulation, each own check also on its failing input. `.ci/run` calls it on a clean checkout. The flow runs at seven threads (`FLOW_CORES`), which a rebuild must keep to repeat a run exactly.
 
 | Target | What it does |
 | --- | --- |
-| `make signoff` | release 1.1's flow to the routed database and its repair (`make eco`), the ECO (`make eco-flag`), `signoff run` of both configurations side by side in both modes at ss, tt and ff, then the project's own checks on the ECO database |
-| `make eco` | repair on the extracted routed database of the base flow (results `eco`, release 1.1) |
-| `make eco-source` | rtl/, tb/ and model/ as released with the patches of eco/ applied, in build/eco/source |
-| `make eco-synth` | the patched RTL through the flow's own synthesis (variant `eco_flag`) |
-| `make eco-flag` | the ECO on release 1.1's routed database: the new registers' cones copied in (flow/eco_cone.py, flow/eco_flag.tcl), routed alone with every other net held (flow/eco_route.py, flow/eco_route.tcl), fill, GDS and the record of cells and nets changed (flow/eco_record.py) |
+| `make signoff` | the flow to the routed database and its repair (`make eco`), `signoff run` in both modes at ss, tt and ff, then the project's own checks on the same database |
+| `make eco` | repair on the extracted routed database of the flow (results `eco`), with fill, reports and GDS |
 | `make views` | SPEF and a timing model per corner, each in a session of its own, LEF abstract, netlists with and without supply pins, SDC per mode with the port budgets resolved, and GDS, in build/views, each read back by the tool that uses it |
 | `make integration-figures` | the figures of the integration notes from the views, the final database and the sign-off report |
 | `make check-sram-clock` | SRAM clock pins against the flip-flops capturing their read data, at ss and ff |
 | `make scan-flush` | scan shift through every chain in Icarus |
-| `make four-state`, `make four-state-eco` | no unknown output or control state after reset, in Icarus, on the released RTL and netlist, and on the patched RTL and the ECO's netlist |
+| `make four-state` | no unknown output or control state after reset, in Icarus, on the RTL and the synthesized netlist |
 | `make picture` | the small layout picture runs/routed.png from the final GDS (flow/layout_picture.py, KLayout's Python module) |
 | `make rc-fit` | per-layer RC for met1 to met4 fitted to this block's extraction, and the 200-path comparison at global route |
 | `make stage-margins` | setup WNS after placement, clock tree and global route against sign-off's |
@@ -86,12 +95,11 @@ Each own check has a target ending in `-fails` that runs it on a bad input, wher
 
 | Path | Contents |
 | --- | --- |
-| rtl/ | SystemVerilog of release 1.1, one module per file (locked) |
-| tb/ | self-checking testbench of release 1.1, twelve runs (locked) |
-| eco/ | the patches of release 1.2 to the RTL, the model and the testbench, and its design description |
+| rtl/ | SystemVerilog, one module per file |
+| tb/ | self-checking testbench, twelve runs (release 1.2's, locked) |
 | model/ | reference model and the generator of tests/cases/ |
 | constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | technology set-up generator, floorplan, grid, scan, clock tree, routing, repair, ECO, view, integration and correlation scripts |
-| signoff/ | sign-off configurations of release 1.1 and of the ECO, locked limits, open items |
+| flow/ | technology set-up generator, floorplan, grid, scan, clock tree, routing, repair, view, integration and correlation scripts |
+| signoff/ | sign-off configuration, locked limits, open items |
 | doc/ | specification, interface, integration notes, design review, verification, flow reference |
 | runs/ | run table, run records, layout pictures, sign-off figures (signoff.csv), excerpts of the final run's reports |
