@@ -23,7 +23,7 @@ STAGE_INPUTS_floorplan := flow/floorplan_size.tcl flow/floorplan.tcl flow/scan_r
 STAGE_INPUTS_macro_place := flow/macro_place.tcl flow/regions.tcl
 STAGE_INPUTS_place := flow/scan_stitch.tcl
 STAGE_INPUTS_detail_place := flow/tie_padding.tcl
-STAGE_INPUTS_cts := flow/pre_cts.tcl flow/sram_pin_buffers.tcl flow/post_cts.tcl flow/clock_edits.tcl flow/tie_padding.tcl constraints/func.sdc
+STAGE_INPUTS_cts := flow/clock_tree.tcl flow/sram_pin_buffers.tcl flow/post_cts.tcl flow/tie_padding.tcl constraints/func.sdc
 STAGE_INPUTS_grt := flow/pre_global_route.tcl flow/post_global_route.tcl flow/pre_detail_route.tcl flow/sram_lead_trim.tcl \
 	flow/tie_padding.tcl
 STAGE_INPUTS_finish := $(FLOW_BUILD)/platform/sky130hd/fill.json
@@ -334,7 +334,23 @@ check-driven-fails:
 # insertion delay and skew of each clock at ss, on placement parasitics after the tree or on the
 # slow SPEF of a routed database (CLOCK_REPORT_SPEF)
 CLOCK_REPORT_ODB ?= $(FLOW_RESULTS)/4_cts.odb
-.PHONY: clock-report
+.PHONY: clock-report clock-power
 clock-report:
 	CLOCK_REPORT_ODB=$(abspath $(CLOCK_REPORT_ODB)) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl \
 	  RUN_LOG_NAME_STEM=clock_report | grep "^clock_report\|ERROR"
+
+# power at tt with the workload's activity from a sign-off run's power check, on placement
+# parasitics or a SPEF (CLOCK_POWER_SPEF)
+CLOCK_POWER_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+CLOCK_POWER_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+clock-power:
+	CLOCK_POWER_ODB=$(abspath $(CLOCK_POWER_ODB)) CLOCK_POWER_ACTIVITY=$(abspath $(CLOCK_POWER_ACTIVITY)) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_power.tcl RUN_LOG_NAME_STEM=clock_power CORNERS= \
+	  | grep "^clock_power\|^Group\|^Sequential\|^Combinational\|^Clock\|^Macro\|^Total\|ERROR"
+
+# the derivation of the clock tree's sizes from the placed netlist, the Liberty views and the
+# workload's gating activity (flow/clock_budget.py), as quoted in the specification
+.PHONY: clock-budget
+clock-budget:
+	python3 flow/clock_budget.py --odb $(FLOW_RESULTS)/3_place.odb --activity $(CLOCK_POWER_ACTIVITY) \
+	  --out build/clock_budget/budget.txt

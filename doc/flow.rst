@@ -124,7 +124,7 @@ flow/rc_table.tcl holds ``set_layer_rc`` lines for every routing layer and via a
 
 The fit reached R² of 0.958 for resistance and 0.980 for capacitance, and flow/rc_table.tcl holds it. Since the lengths include the pin wires, the values calibrate the estimate at global route and are not the resistance and capacitance of drawn wire. On run trial7 173 of the 200 paths came within 5%, the worst at +8.03% and the mean absolute error at 2.45%, so the target is not met (run record "RC correlation"). All 27 misses start at SRAM read-data pins (16 at LR table 3's ``dout0[0]``, 10 at LR table 2's ``dout1[16]``, one at LR table 1's ``dout0[2]``), and the estimate is high on each. One table for all nets cannot correct the error of a few nets. On the run that first fitted the table, 183 came within 5% (worst +9.05%); with met2's capacitance halved that comparison gave 145 of 200 (``make rc-fit-fails``), and it must fail there.
 
-The flow of this block does not read the table yet, and its estimates use the platform's setRC.tcl. The table is taken into use by naming it in flow/config.mk (``LAYER_PARASITICS_FILE``) once the comparison passes. On run trial4 the comparison (against the global routes repaired after antenna repair) gave 177 of 200 within 5%, worst +8.17%, mean absolute error 2.36%, and still fails for the same read-data nets.
+The flow reads the table from the floorplan on (``LAYER_PARASITICS_FILE`` in flow/config.mk), so that the estimates of placement, clock tree and global route use the same per-layer values as the stage margins and the RC fit. The detailed-placement step of the flow sources the platform's setRC.tcl again, which affects only its own report. On run trial4 the comparison (against the global routes repaired after antenna repair) gave 177 of 200 within 5%, worst +8.17%, mean absolute error 2.36%, and still fails for the same read-data nets.
 
 Stage margins
 -------------
@@ -229,10 +229,26 @@ The kit's SRAM inputs carry an antenna gate area of 0.06 um2 (see Technology set
 
 Both antenna repairs on the global routes work with a ratio margin of 50%. At 30% (runs trial4 to trial6) the first detailed route still left 70 to 84 nets over the rule, which the detailed router's own antenna loop then repairs, each round with another pass of the router. That loop routes every net it repairs globally again, and on run trial6 it moved a 335 um run of ``hold_wdata[12]`` from met3, where the global route had put it, to met1. The diodes that the loop added stood in the next rows, across the met1 supply rail, and were joined through met2, so they did not count for the met1 island at the input of ``place7170``: the net stayed at a side-area ratio of 1,531 against 400 through all five rounds, and sign-off failed on it. Repairing more nets on the global routes, where the repair can still insert jumpers that change layers, leaves the loop less to route again.
 
+Clock tree
+----------
+
+The tree of ``clk`` is placed by flow/clock_tree.tcl, the clock-tree stage's PRE_CTS_TCL, from the placed design. Its structure and sizes are given in the specification (Floorplan and clocking, and Main sizes and margins, Clock tree). The script works in this order.
+
+1. The SRAM clock pins are taken off ``clk``, and the SRAM pin buffers are placed (flow/sram_pin_buffers.tcl).
+2. The flip-flops on ``clk`` and the flip-flops behind each clock gate are split by the tap regions (four columns across the sinks by two rows across the band), and each part is halved by count along its longer side until it holds at most 120 flip-flops within a half-perimeter of 450 um. A gate keeps up to 7 flip-flops across a region boundary with its largest group.
+3. Each group gets a driver at its centroid. A gated group takes the original gate for its first group and a clone for each further one, with the clone's ``GATE`` and ``SCE`` pins on the original's nets, and a free group takes a matching clock buffer. Each SRAM clock pin joins the free group of its region.
+4. Each group is cut into leaves of at most 24 flip-flops within 160 um, and every leaf gets a clock buffer at its centroid, sized by its count. Each SRAM clock pin gets a ``clkbuf_2`` of its own beside the pin.
+5. The driver inputs are split into four by count, three times, and every set of up to eight drivers gets a ``clkbuf_16`` tap at its centroid. Each node above stands at the centre of its four children's bounding box.
+6. A ``clkbuf_16`` root beside the pin drives the top node in one stage.
+
+The tree builder then builds only the tree of ``reg_clk`` (``CTS_ARGS`` set by the script). flow/post_cts.tcl counts the cell levels from the pin to every sink of ``clk`` and stops the flow (FLW-0968) unless they are equal, reads the constraints again with propagated clocks and repairs timing. No non-default rule is applied at any level, because a fresh route of a routed database judges such a rule again and moved over a hundred clock nets of release 1.1.
+
+``make clock-report`` gives insertion, skew, the spread of the mean insertion over the taps, the clock cells by master and the clock nets' half-perimeter wire at ss, on placement parasitics or a SPEF. ``make clock-power`` gives the power groups at tt with the workload's activity from a sign-off run's power check (``CLOCK_POWER_ACTIVITY``), on which the pins of new tree cells take the activity that timing propagates.
+
 SRAM clock leads on the global routes
 -------------------------------------
 
-Every SRAM clock pin has a clock buffer of its own beside it, fed from the register tree. The clock-tree stage chooses each feed on placement wires (flow/post_cts.tcl). On run trial4 the routed leads at ss came out 0.04 ns below to 0.325 ns above those on its global routes, and two ports ended over the 0.5 ns limit (0.577 and 0.544 ns) after 0.410 and 0.380 ns on the global routes. The clock wires of the tree are estimated late at global route and the long feeds early, and no single correction fits both.
+Every SRAM clock pin has a clock buffer of its own beside it, at the leaf level of a free branch of the tree. In release 1.2 each buffer's feed was chosen on placement wires. On run trial4 the routed leads at ss came out 0.04 ns below to 0.325 ns above those on its global routes, and two ports ended over the 0.5 ns limit (0.577 and 0.544 ns) after 0.410 and 0.380 ns on the global routes. The clock wires of the tree are estimated late at global route and the long feeds early, and no single correction fits both.
 
 The repair session at the start of detailed routing therefore measures each lead again on the global routes before it repairs (flow/sram_lead_trim.tcl). A port that leads by more than 0.15 ns gets a ``sky130_fd_sc_hd__clkbuf_2`` between its feed and its own buffer, inserted by the resizer, one a round for up to three rounds. The target leaves the 0.5 ns limit the largest difference seen (0.325 ns) and 25 ps more. One stage delays a port's clock by 0.17 to 0.2 ns at ss. Each stage takes the same time from the port's read paths, and the timing repair that follows sees them. Buffers made directly in the database left the estimator in a state in which that repair stopped with EST-0104, which is why the resizer inserts them.
 

@@ -94,7 +94,25 @@ export CAP_MARGIN = 20
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+# the tree from the pin to the leaves is placed by flow/clock_tree.tcl (sizes derived in the
+# specification, section on clocking); the tree builder then builds reg_clk's tree alone
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CLOCK_TAP_COLUMNS = 4
+export CLOCK_TAP_ROWS = 2
+export CLOCK_GROUP_SIZE = 120
+export CLOCK_GROUP_SPAN_UM = 450
+export CLOCK_GROUP_MINIMUM = 8
+export CLOCK_LEAF_SIZE = 24
+export CLOCK_LEAF_SPAN_UM = 160
+export CLOCK_LEAF_CELLS = 4 clkbuf_2 8 clkbuf_4 16 clkbuf_8 99 clkbuf_16
+export CLOCK_MATCH_CELLS = 1 clkbuf_4 3 clkbuf_8 99 clkbuf_16
+export CLOCK_GATE_CELLS = 1 sdlclkp_2 99 sdlclkp_4
+export CLOCK_SRAM_CELL = clkbuf_2
+export CLOCK_TREE_CELL = clkbuf_16
+export CLOCK_TREE_BRANCHING = 4
+export CLOCK_TAP_FANOUT = 8
+export CLOCK_TRUNK_STAGE_UM = 1300
+export CLOCK_CLUSTER_DIAMETER = 80
 # buffers beside the SRAM read-data pins as well as their inputs (flow/sram_pin_buffers.tcl)
 export SRAM_OUTPUT_BUFFERS ?= 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
