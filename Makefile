@@ -23,7 +23,7 @@ STAGE_INPUTS_floorplan := flow/floorplan_size.tcl flow/floorplan.tcl flow/scan_r
 STAGE_INPUTS_macro_place := flow/macro_place.tcl flow/regions.tcl
 STAGE_INPUTS_place := flow/scan_stitch.tcl
 STAGE_INPUTS_detail_place := flow/tie_padding.tcl
-STAGE_INPUTS_cts := flow/clock_tree.tcl flow/sram_pin_buffers.tcl flow/post_cts.tcl flow/tie_padding.tcl constraints/func.sdc
+STAGE_INPUTS_cts := flow/clock_tree.tcl flow/sram_pin_buffers.tcl flow/post_cts.tcl flow/clock_levels.tcl flow/tie_padding.tcl constraints/func.sdc
 STAGE_INPUTS_grt := flow/pre_global_route.tcl flow/post_global_route.tcl flow/pre_detail_route.tcl flow/sram_lead_trim.tcl \
 	flow/tie_padding.tcl
 STAGE_INPUTS_finish := $(FLOW_BUILD)/platform/sky130hd/fill.json
@@ -243,8 +243,8 @@ signoff: eco
 	status=0; \
 	mkdir -p build/signoff; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
-	for check in views integration-figures integration-figures-fails check-sram-clock check-floorplan scan-flush four-state four-state-fails four-state-netlist-fails check-driven-fails rc-fit rc-fit-fails stage-margins stage-margins-fails; do \
-	  $(MAKE) --no-print-directory $$check SCAN_ODB=$(SIGNOFF_RESULTS)/6_final.odb PLACED_ODB=$(SIGNOFF_RESULTS)/6_final.odb \
+	for check in clock-levels clock-levels-fails views integration-figures integration-figures-fails check-sram-clock check-floorplan scan-flush four-state four-state-fails four-state-netlist-fails check-driven-fails rc-fit rc-fit-fails stage-margins stage-margins-fails; do \
+	  $(MAKE) --no-print-directory $$check SCAN_ODB=$(SIGNOFF_RESULTS)/6_final.odb PLACED_ODB=$(SIGNOFF_RESULTS)/6_final.odb CLOCK_LEVELS_ODB=$(SIGNOFF_RESULTS)/6_final.odb \
 	    || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
@@ -354,3 +354,18 @@ clock-power:
 clock-budget:
 	python3 flow/clock_budget.py --odb $(FLOW_RESULTS)/3_place.odb --activity $(CLOCK_POWER_ACTIVITY) \
 	  --out build/clock_budget/budget.txt
+
+# equal cell levels from the clk pin to every sink of the designed tree (flow/clock_levels.tcl);
+# the check must fail on a copy with one leaf a level deeper
+CLOCK_LEVELS_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+.PHONY: clock-levels clock-levels-fails
+clock-levels:
+	openroad -exit -no_splash -no_init -threads 1 <(echo 'read_db $(CLOCK_LEVELS_ODB); source flow/clock_levels.tcl')
+
+clock-levels-fails:
+	@mkdir -p build/check
+	SOURCE_ODB=$(CLOCK_LEVELS_ODB) BAD_ODB=build/check/clock_level_added.odb \
+	  openroad -exit -no_splash -no_init -threads 1 tests/cases/clock_level_added.tcl
+	! $(MAKE) --no-print-directory clock-levels CLOCK_LEVELS_ODB=build/check/clock_level_added.odb \
+	  > build/check/clock_level_added.log 2>&1
+	grep "FLW-0968" build/check/clock_level_added.log

@@ -129,3 +129,55 @@ The change plan for release 1.2, which makes track word bit 43 the saturation fl
      - serious
      - The flip-flop hangs on the clock leaf that feeds its neighbours, and only the new branches of the clock, reset and scan-enable nets are routed.
      - the ECO record (nets extended by a branch), the ``frozen`` clock-tree exception, and port skew measured again in the ECO configuration
+
+The plan for release 1.3, a clock tree designed from the placement of its sinks in a full rebuild of release 1.2's function, was reviewed against the Liberty views, the flow's RC table and the run records of release 1.2. The table gives its findings (P1 to P8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The planned insertion of 3.3 ns cannot be reached. A ``clkbuf_16`` driving 450 um of clock wire takes 0.34 ns at ss, a two-branch node 0.49 ns, and the planned chain sums to 3.84 ns for gated flip-flops, 4.04 ns with the 5% late derate.
+     - serious
+     - The derivation uses Liberty stage delays at ss with the derate, and the target for the mean insertion is 3.8 ns.
+     - ``make clock-report`` at the tree and global-route stages, and the goal on sign-off's ``clock_arrival_clk_func_ss_100C_1v60_ns``
+   * - P2
+     - With no added stage the free flip-flops under a tap arrive about 0.5 ns before the gated ones, and spurs to the channels add about two stages.
+     - serious
+     - Every path from the pin passes the same number of cells, a matching buffer standing where a gated branch has its gate, and the distribution is split by count so that no branch is longer in cells.
+     - flow/clock_levels.tcl in the tree stage and on the final database (``make clock-levels``, which must fail on a copy with one leaf a level deeper), and the per-tap spread in ``make clock-report``
+   * - P3
+     - Leaves of 20 flip-flops on ``clkbuf_4`` or ``clkbuf_8`` fail the 150 ps clock-pin transition at tt, and the power estimate left out the cells' internal power.
+     - serious
+     - Leaf cells and sizes come from the transition at tt (flow/clock_budget.py), and internal power and the workload's gating enter the estimate. The clock-network target is 11.0 mW.
+     - sign-off's clock transition item at tt, its power check and the goal on ``clock_power_mw``
+   * - P4
+     - SRAM clock leads set at 0.1 to 0.3 ns on the tree grow past 0.5 ns once routed (by 0.2 to 0.33 ns in release 1.2).
+     - serious
+     - Each SRAM clock pin is a leaf-level sink with its own buffer, and the lead trim on the global routes stays, with a target of 0.15 ns.
+     - ``make check-sram-clock`` on the routed database at ss and ff, and setup of the half-cycle read paths in sign-off
+   * - P5
+     - A fresh route of the final database stops with DRT-1231 or moves clock nets that carry a non-default rule, so the block is not ready for an ECO.
+     - serious
+     - The tree uses no non-default rule at any level, and the final database is routed again in a new session to show that nothing moves.
+     - ``make route-check`` on the final database
+   * - P6
+     - The plan counted 1,000 sinks too many.
+     - minor
+     - Counts come from the netlist of the placed design.
+     - flow/clock_budget.py (5,830 flip-flops on ``clk``) and the level count of flow/clock_levels.tcl
+   * - P7
+     - A parent balanced to release 1.2's views misses hold once the insertion falls.
+     - minor
+     - The integration notes give release 1.3's insertion and port arcs beside release 1.2's, and the parent times against release 1.3's views.
+     - ``make views`` and ``make integration-figures`` on the release 1.3 database
+   * - P8
+     - With the flag folded into rtl/, the ECO's source target fails on patches that are already applied, which stops CI and ``make signoff``.
+     - minor
+     - eco/, the ECO's make targets and its configuration are retired in the change that folds the flag in, and release 1.2 is rebuilt from its own commit.
+     - CI on that change, and ``make signoff`` from a clean checkout

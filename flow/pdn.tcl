@@ -19,11 +19,14 @@ add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
 # SRAMs: the core grid's met5 straps run over each macro and are joined to the met4 sides of its
-# supply rings; straps of the macro grid's own would stand apart from the core grid
+# supply rings; straps of the macro grid's own would stand apart from the core grid. The core
+# grid's met4 straps stop at the placement halo, where no cell needs them. With a 2 um halo a VSS
+# strap ended 2.6 um above weight RAM 1's met4 pin din0[23], over its right edge, and the router
+# left six met4 spacing violations at that pin (run r13a, as in run trial8).
 set srams {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] && [$master getName] ni $srams} { lappend srams [$master getName] }
 }
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $srams -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $srams -halo {10.0 10.0 10.0 10.0} -grid_over_boundary
 add_pdn_connect -grid sram -layers {met4 met5}

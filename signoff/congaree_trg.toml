@@ -121,6 +121,20 @@ scheme = "qualified"
 from = ["u_register_file.core_rdata"]
 reason = "the core side holds the read data from the acknowledge until the next request, and the register port takes it only after the synchronized acknowledge"
 
+# clock tree and power targets of release 1.3: clock network and total power at tt with the
+# workload's activity, and the mean insertion of clk at the flip-flops at ss
+[[goal]]
+figure = "clock_power_mw"
+max = 11.0
+
+[[goal]]
+figure = "power_mw"
+max = 83.0
+
+[[goal]]
+figure = "clock_arrival_clk_func_ss_100C_1v60_ns"
+max = 3.8
+
 # faults on the flag logic
 [[fault]]
 name = "flag_stuck_at_zero"
