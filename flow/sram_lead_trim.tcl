@@ -6,9 +6,14 @@
 # than the target gets a clock buffer between its feed and its own SRAM clock buffer, one a round,
 # for up to three rounds. Each buffer delays that SRAM port's clock alone; the read paths of the
 # port lose what its lead loses, and the timing repair that follows sees them.
+# A stage is added only while the port still leads its earliest capture flip-flop by more than one
+# stage's delay, because a port clocked after that flip-flop takes the time from its half-cycle
+# read path: in run r13a, weight RAM 1 port 0 got three stages against a fitter flip-flop 0.705 ns
+# later and then arrived after the register file's read flip-flops, which missed setup by 0.058 ns.
 # Sourced from flow/pre_detail_route.tcl with global-route parasitics estimated.
 
 set trim_target 0.15
+set trim_stage 0.2
 set trim_rounds 3
 set micron [[ord::get_db_block] getDbUnitsPerMicron]
 
@@ -25,8 +30,8 @@ proc trim_rise_arrival {pin} {
   return $arrival
 }
 
-# latest rising clock arrival at the flip-flops that capture a port's read data
-proc trim_capture_arrival {iterm} {
+# latest rising clock arrival at the flip-flops that capture a port's read data, or the earliest
+proc trim_capture_arrival {iterm {which latest}} {
   set port [string index [[$iterm getMTerm] getName] end]
   set latest ""
   foreach endpoint [get_fanout -from [get_pins "[[$iterm getInst] getName]/dout$port*"] -endpoints_only -flat] {
@@ -35,7 +40,10 @@ proc trim_capture_arrival {iterm} {
         continue
       }
       set arrival [trim_rise_arrival $pin]
-      if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+      if {$arrival eq ""} {
+        continue
+      }
+      if {$latest eq "" || ($which eq "latest" ? $arrival > $latest : $arrival < $latest)} {
         set latest $arrival
       }
     }
@@ -90,9 +98,11 @@ for {set round 0} {$round <= $trim_rounds} {incr round} {
   foreach port [trim_ports] {
     lassign $port buffer pin
     set lead [trim_lead $pin]
+    set earliest_lead [expr {[trim_capture_arrival $pin earliest] - [trim_rise_arrival [trim_sta_pin $pin]]}]
     set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-    utl::info FLW 961 [format "%s: lead %.3f ns on the global routes, round %d" $name $lead $round]
-    if {$lead > $trim_target} {
+    utl::info FLW 961 [format "%s: lead %.3f ns on the global routes (%.3f ns on the earliest capture flip-flop), round %d" \
+      $name $lead $earliest_lead $round]
+    if {$lead > $trim_target && $earliest_lead > $trim_stage} {
       lappend over $buffer
     }
   }
