@@ -369,3 +369,16 @@ clock-levels-fails:
 	! $(MAKE) --no-print-directory clock-levels CLOCK_LEVELS_ODB=build/check/clock_level_added.odb \
 	  > build/check/clock_level_added.log 2>&1
 	grep "FLW-0968" build/check/clock_level_added.log
+
+# a fresh detailed route on the final database, in a session of its own, must end with 0
+# violations and leave the wire of every signal and clock net as it was (flow/route_check.tcl)
+ROUTE_CHECK_ODB ?= $(SIGNOFF_RESULTS)/6_final.odb
+ROUTE_CHECK_DIR := build/route_check
+ROUTE_CHECK_THREADS ?= 4
+ROUTE_CHECK_MINUTES ?= 60
+.PHONY: route-check
+route-check:
+	python3 flow/route_check.py --odb $(ROUTE_CHECK_ODB) --out $(ROUTE_CHECK_DIR) --minutes $(ROUTE_CHECK_MINUTES) -- \
+	  env ROUTE_CHECK_ODB=$(abspath $(ROUTE_CHECK_ODB)) ROUTE_CHECK_DIR=$(abspath $(ROUTE_CHECK_DIR)) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_check.tcl RUN_LOG_NAME_STEM=route_check \
+	  LOG_DIR=$(abspath $(ROUTE_CHECK_DIR)) NUM_CORES=$(ROUTE_CHECK_THREADS)

@@ -258,8 +258,24 @@ proc sized {choices load} {
   return [master [lindex $choices end]]
 }
 
-proc sink_weight {iterms} {
-  return [llength $iterms]
+# estimated leaf load in fF: the sinks' pins and a wire of the cluster's half-perimeter, or 10 um a
+# sink where that is longer
+proc leaf_load {iterms} {
+  set pins 0.0
+  set left 1e9
+  set right -1e9
+  set bottom 1e9
+  set top -1e9
+  foreach iterm $iterms {
+    set pins [expr {$pins + ([[[$iterm getInst] getMaster] isBlock] ? 6.9 : 2.2)}]
+    lassign [pin_location $iterm] x y
+    set left [expr {min($left, $x)}]
+    set right [expr {max($right, $x)}]
+    set bottom [expr {min($bottom, $y)}]
+    set top [expr {max($top, $y)}]
+  }
+  set wire [expr {max($right - $left + $top - $bottom, 10.0 * [llength $iterms])}]
+  return [expr {$pins + 0.173 * $wire}]
 }
 
 set leaf_limit $::env(CLOCK_LEAF_SIZE)
@@ -320,7 +336,7 @@ foreach group $groups {
     } else {
       set name clock_leaf_$leaves
       incr leaves
-      set leaf [odb::dbInst_create $block [sized $::env(CLOCK_LEAF_CELLS) [sink_weight $cluster]] $name]
+      set leaf [odb::dbInst_create $block [sized $::env(CLOCK_LEAF_CELLS) [leaf_load $cluster]] $name]
     }
     lassign [centroid $cluster] x y
     place_at $leaf $x $y

@@ -1,0 +1,124 @@
+Designed clock tree (release 1.3)
+=================================
+
+Release 1.2 built ``clk``'s tree with the tool's tree builder from the pin and then levelled it by hand: ``clkbuf_16`` stages in front of the gated branches, twin drivers of long nets and an SRAM feed chosen by search. Its routed database spent 14.53 mW in the clock network at tt and reached the flip-flops 4.49 ns after the pin at ss (3.85 to 4.92 ns). Release 1.3 places the tree from the sinks of the placed design (flow/clock_tree.tcl), with seven cells on every path from the pin to a flip-flop.
+
+Trees on the placed design
+--------------------------
+
+Each tree below was built on the placed database of the folded design (commit 02748e1, SRAM rows on the gcell grid, fitted RC table) in a session of its own: flow/clock_tree.tcl of the time, the tree builder for what the script left to it, legalization, and clock arrivals at ss on placement parasitics, without timing repair. Insertion is the rising-edge arrival at the 5,830 flip-flop clock pins of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Structure
+     - Insertion min / mean / max (ns)
+     - Finding
+   * - a
+     - 8 taps on a 4 by 2 grid, two root stages, the tree builder from every group driver (clusters of 24)
+     - 3.055 / 3.999 / 4.499
+     - the builder put 0 to 3 cells below a driver (none under a driver of one flip-flop, three under the 384 flip-flops of the accumulator gate), so the levels differ whatever its settings (``-sink_clustering_levels`` and ``-balance_levels`` changed nothing)
+   * - b
+     - as a, with one leaf level placed by the script and one root stage
+     - 3.086 / 3.822 / 4.667
+     - equal levels; taps with up to 26 drivers took 0.7 ns, and sparse free groups 1.2 ns in their matching ``clkbuf_4``
+   * - c
+     - as b, two root stages
+     - 3.275 / 4.011 / 4.857
+     - the second trunk stage costs 0.19 ns
+   * - f
+     - as b, groups within 450 um and leaves within 160 um, ``clkbuf_8`` matching buffers
+     - 3.240 / 4.039 / 4.525
+     - more, smaller groups load the taps further (up to 41 drivers on a tap)
+   * - h
+     - drivers split in two by count five times (32 taps of up to 8)
+     - 3.351 / 4.021 / 4.473
+     - even tap loads, but six levels above the drivers
+   * - j
+     - drivers split in four by count three times (64 taps of up to 8), drivers and leaves sized by load
+     - 3.110 / 3.786 / 4.268
+     - taken up
+   * - m
+     - as j, weaker matching buffers and gates on small loads
+     - 2.992 / 3.823 / 4.458
+     - no better
+
+On tree m the stages spread as follows (1st to 99th percentile over the flip-flops): arrival at the taps 2.41 to 2.82 ns, tap stage 0.27 to 0.53 ns, driver stage 0.19 to 0.58 ns (gates 0.47 ns at the median, matching buffers 0.34 ns) and leaf stage 0.24 to 0.54 ns. Every stage adds about ±0.15 ns from its load and wire, so equal levels alone leave the skew near 1 ns.
+
+Levelling by size was tried on tree m: each tap and group driver took, in turn, the size that brought the mean arrival of its flip-flops closest to the median before levelling. The spread grew from 1.467 to 1.561 ns and the mean rose from 3.823 to 4.143 ns, because a stronger cell loads its parent and delays its siblings; a version that stepped one size a round diverged (2.47 ns after six rounds). Levelling by size is not part of the flow.
+
+The flow's settings are those of tree j, with every SRAM clock pin on a ``clkbuf_2`` of its own. In the flow's tree stage that gives:
+
+.. code-block:: text
+
+   [INFO FLW-0962] 219 groups: 72 matching buffers, 57 gates, 90 clones, 626 leaf buffers
+   [INFO FLW-0965] trunk of 1 stages over 1128 um, 3 levels of distribution, 64 taps
+   [INFO FLW-0967] clk flip-flops by cell levels below the pin: 7 5830
+   clock_report clk: 5830 pins, insertion min 3.151 mean 3.861 max 4.303 ns, skew 1.152 ns, 1st to 99th percentile 0.740 ns
+   clock_report taps: 64, mean insertion by tap 3.200 (clock_tap_34, 12 flip-flops) to 4.128 ns (clock_tap_21, 260 flip-flops)
+
+The tree stage took 111 s, against 12 min 47 s for release 1.2's, and hold repair after it inserted 292 buffers (768 in release 1.2's run ``base``). ``signoff run --only equiv,rtl`` on that database, with its 90 gate clones, passed.
+
+Power estimate at the tree stage
+--------------------------------
+
+``make clock-power`` with release 1.2's workload activity, on placement parasitics at tt, gives the following for the tree stage of release 1.2 and of the designed tree. The estimate does not match sign-off's macro power, which sign-off takes from the configuration, so only the standard-cell groups compare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - Release 1.2, tree stage
+     - Designed tree, tree stage
+   * - clock network
+     - 14.2
+     - 9.67
+   * - sequential
+     - 9.34
+     - 9.34
+   * - combinational
+     - 2.87
+     - 2.72
+
+Run r13a, routed
+----------------
+
+Run r13a took the tree of commit 4be87d5 through global and detailed routing at seven threads. Global routing closed without overflow (setup WNS +0.317 ns, hold +0.087 ns on the global routes). Detailed routing stopped at 4 to 6 met4 spacing violations at weight RAM 1's pin ``din0[23]`` through all 64 iterations, the miss of run trial8: a VSS strap of the core grid ended 2.6 um above the pin, over its right edge (commit 8198e98 stops the met4 straps at the 10 um macro halo). The repair on the routed database then met DRT-1231 on ``u_frame_input3/bitmap_hold[41]``'s RESET_B and was stopped. Sign-off's slack, clock, electrical and power checks were run on the routed database (``signoff run --only``, not a sign-off):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   FAIL  slack        setup/func/ss_100C_1v60: -0.059307 ns, u_weight_ram1/u_macro/dout0[3] to u_register_file/core_rdata[3]$_SDFFE_PN0P_/D
+   PASS  power        4 of 4 items passed
+   FAIL  clocks       slew/func/tt_025C_1v80: 224.91 ps (at most 150), u_frame_input1/beat1[12]$_DFF_PN0_/CLK; 97 of 5918 pins over
+   figures: clock_power_mw 9.871, power_mw 81.796, clock_arrival_clk_func_ss_100C_1v60_ns 3.870, clock_skew_ns 1.168, port_skew_ns 0.342
+
+.. list-table:: Release 1.2 against run r13a (routed, sign-off's extraction; not signed off)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Run r13a
+   * - clock network power at tt (mW)
+     - 14.53
+     - 9.87
+   * - total power (mW)
+     - 86.59
+     - 81.80
+   * - ``clk`` mean insertion at ss (ns)
+     - 4.49
+     - 3.87
+   * - ``clk`` skew (ns)
+     - 1.07
+     - 1.17
+   * - port skew (ns)
+     - 0.429
+     - 0.342
+   * - setup WNS at ss, hold WNS (ns)
+     - +0.043, +0.051
+     - -0.059, +0.064
+
+The setup miss is the half-cycle read of weight RAM 1 port 0 into the register file. The lead trim had given that port three stages against a fitter flip-flop 0.705 ns later than the register file's flip-flops, so the macro's clock arrived after them (commit 81d92a1 adds a stage only while the port leads its earliest capture flip-flop by more than 0.2 ns). The capture flip-flops of one port still spread by up to 0.85 ns (weight RAM 0 port 1 on the global routes of the next run), so that rule leaves those ports untrimmed, and a routed lead over the 0.5 ns limit is likely until the spread is cut. The slew misses sit on leaves of two to eight flip-flops on ``clkbuf_2`` and ``clkbuf_4`` whose wire the count-based sizing left out, and on gate clones that drive up to 14 leaves over 350 um (0.42 ns at their outputs).
+
+The flow now sizes each leaf by its estimated load (pins and half-perimeter wire) on ``clkbuf_4`` to ``clkbuf_16``, limits a group to 96 flip-flops within 300 um and a leaf to 120 um, and drives every free group with a ``clkbuf_4``, closer to a gate's delay. On the placed design of run r13a that tree (tree q) gives 3.162 / 3.800 / 4.244 ns at the tree stage, with gate stages at 0.48 ns and matching stages at 0.37 ns at the median. It has not been routed.
