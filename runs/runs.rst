@@ -506,3 +506,13 @@ One row per run of the flow that decided something. Setup figures are at ss_100C
      - 0
      - 4.2101e6 um2 die, 52,162 cells
      - Release 1.2 (commit cf4c062); runs/signoff_release_1_2.txt
+   * - r13a, designed clock tree (commit 4be87d5), routed
+     - 02748e1 (release 1.2's function in rtl/)
+     - 7 threads, synthesis to detailed route in 2 h 4 min; 4 to 6 met4 spacing violations left at weight RAM 1's din0[23]; signoff run --only slack,clocks,electrical,power on the routed database, not signed off
+     - -0.059
+     - 0.07
+     - +0.064
+     - 6
+     - 0
+     - clock power 9.87 mW, total 81.80 mW, insertion 3.870 ns, skew 1.168 ns, clock slew 225 ps
+     - runs/clock_tree_designed.rst

@@ -16,7 +16,7 @@ The ECO (`make eco-flag`, runs/eco_flag.rst) copies the fan-in cone of the new r
 
 ## Main line
 
-The main line carries release 1.2's function in rtl/, tb/ and model/: the saturation flag is part of the output stage's RTL, and the testbench equals release 1.2's. The ECO's patches, its make targets and its sign-off configuration are retired, and `make signoff` builds the whole block from rtl/ with the flow of flow/. Work toward release 1.3 (a clock tree designed from the placement of its sinks, the SRAM rows on the global-route grid and the fitted RC table from the floorplan on) is under way; until its run is recorded, the figures below are those of release 1.2.
+The main line carries release 1.2's function in rtl/, tb/ and model/: the saturation flag is part of the output stage's RTL, and the testbench equals release 1.2's. The ECO's patches, its make targets and its sign-off configuration are retired, and `make signoff` builds the whole block from rtl/ with the flow of flow/. Work toward release 1.3 (a clock tree designed from the placement of its sinks, the SRAM rows on the global-route grid and the fitted RC table from the floorplan on) is under way and is not signed off. Its first routed run (r13a, runs/clock_tree_designed.rst) cut the clock network power from 14.53 to 9.87 mW and the mean insertion from 4.49 to 3.87 ns, but missed setup by 0.059 ns, the 150 ps clock-pin slew on 97 pins and routing at one SRAM pin; the flow has since been changed for each, and that has not been run to sign-off. Until release 1.3 is recorded, the figures below are those of release 1.2.
 
 Each release is rebuilt from its own commit, in a clone with an empty build folder:
 
