@@ -355,6 +355,18 @@ clock-budget:
 	python3 flow/clock_budget.py --odb $(FLOW_RESULTS)/3_place.odb --activity $(CLOCK_POWER_ACTIVITY) \
 	  --out build/clock_budget/budget.txt
 
+# picture of the clk tree over the floorplan: a line from each clock cell to each load, coloured
+# by depth below the clk pin (flow/clock_picture.tcl writes the lines, flow/clock_picture.py draws)
+CLOCK_PICTURE_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+CLOCK_PICTURE_PNG ?= build/clock_picture/clock_tree.png
+.PHONY: clock-picture
+clock-picture:
+	@mkdir -p build/clock_picture
+	CLOCK_PICTURE_ODB=$(CLOCK_PICTURE_ODB) CLOCK_PICTURE_OUT=build/clock_picture/lines.txt \
+	  openroad -exit -no_splash -no_init -threads 1 flow/clock_picture.tcl
+	$${PYTHON_EXE:?PYTHON_EXE must name a Python with the klayout module} flow/clock_picture.py \
+	  build/clock_picture/lines.txt $(CLOCK_PICTURE_PNG)
+
 # equal cell levels from the clk pin to every sink of the designed tree (flow/clock_levels.tcl);
 # the check must fail on a copy with one leaf a level deeper
 CLOCK_LEVELS_ODB ?= $(FLOW_RESULTS)/4_cts.odb

@@ -358,10 +358,14 @@ foreach gate $gates {
   }
 }
 
-# distribution: the driver inputs are halved by count along the longer side of their spread, the
+# distribution: the driver inputs are split by count along the longer side of their spread, the
 # same number of times everywhere, so that every driver sits the same number of levels below the
-# root. Each tap stands at the centroid of the drivers that it serves, and each node above at the
-# centre of its children's bounding box, which evens out the longest branches.
+# root. Each tap stands at the centroid of the drivers that it serves. Each node above stands at
+# the centre of its children's bounding box, which evens out the longest branches, and is one
+# buffer for each child, all on the parent's net: a single clkbuf_16 driving four branches of
+# about 500 um had an output slew of 0.7 ns at ss and took 0.8 to 0.9 ns a stage (run r14a's tree
+# stage), where one buffer a branch keeps the number of cells on every path and halves or better
+# each stage's delay.
 set tree_master [master $::env(CLOCK_TREE_CELL)]
 set tap_fanout $::env(CLOCK_TAP_FANOUT)
 set branching $::env(CLOCK_TREE_BRANCHING)
@@ -381,37 +385,68 @@ proc buffer_for {name loads x y} {
   return $buffer
 }
 
+# estimated load in fF of one branch from a node at x, y: the child buffers' inputs and the wire
+# to the farthest of them
+proc branch_load {iterms x y} {
+  set wire 0.0
+  foreach iterm $iterms {
+    lassign [location [$iterm getInst]] child_x child_y
+    set wire [expr {max($wire, abs($child_x - $x) + abs($child_y - $y))}]
+  }
+  return [expr {5.0 * [llength $iterms] + 0.173 * $wire}]
+}
+
+# returns the input pins that the level above drives
 proc distribute {loads levels} {
   if {$levels == 0} {
     lassign [centroid $loads] x y
     set tap [buffer_for clock_tap_$::taps $loads $x $y]
+    $tap swapMaster [sized $::env(CLOCK_NODE_CELLS) [leaf_load $loads]]
     incr ::taps
-    return $tap
+    return [list [$tap findITerm A]]
   }
   set children {}
   foreach part [split_parts $loads $::branching] {
     lappend children [distribute $part [expr {$levels - 1}]]
   }
-  set inputs {}
   set left 1e9
   set right -1e9
   set bottom 1e9
   set top -1e9
   foreach child $children {
-    lappend inputs [$child findITerm A]
-    lassign [location $child] x y
-    set left [expr {min($left, $x)}]
-    set right [expr {max($right, $x)}]
-    set bottom [expr {min($bottom, $y)}]
-    set top [expr {max($top, $y)}]
+    foreach iterm $child {
+      lassign [location [$iterm getInst]] x y
+      set left [expr {min($left, $x)}]
+      set right [expr {max($right, $x)}]
+      set bottom [expr {min($bottom, $y)}]
+      set top [expr {max($top, $y)}]
+    }
   }
   set x [expr {($left + $right) / 2}]
   set y [expr {($bottom + $top) / 2}]
-  set node [buffer_for clock_node_${levels}_$::nodes $inputs $x $y]
+  set inputs {}
+  if {$levels < $::env(CLOCK_SPLIT_LEVEL)} {
+    set all {}
+    foreach child $children {
+      lappend all {*}$child
+    }
+    set node [buffer_for clock_node_${levels}_$::nodes $all $x $y]
+    $node swapMaster [sized $::env(CLOCK_NODE_CELLS) [leaf_load $all]]
+    incr ::nodes
+    return [list [$node findITerm A]]
+  }
+  set branch 0
+  foreach child $children {
+    set node [buffer_for clock_node_${levels}_${::nodes}_$branch $child $x $y]
+    $node swapMaster [sized $::env(CLOCK_NODE_CELLS) [branch_load $child $x $y]]
+    lappend inputs [$node findITerm A]
+    incr branch
+  }
   incr ::nodes
-  return $node
+  return $inputs
 }
-set centre [distribute $driver_inputs $depth]
+set centre_inputs [distribute $driver_inputs $depth]
+set centre [[lindex $centre_inputs 0] getInst]
 
 # trunk from the pin, north first and then along the band, in stages of equal length
 set pin_box [[$block findBTerm clk] getBBox]
@@ -421,7 +456,7 @@ lassign [location $centre] centre_x centre_y
 set length [expr {abs($centre_y - $pin_y) + abs($centre_x - $pin_x)}]
 set stages [expr {max(1, int(ceil($length / $::env(CLOCK_TRUNK_STAGE_UM))))}]
 set step [expr {$length / $stages}]
-set driven $centre
+set driven_inputs $centre_inputs
 for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
   set distance [expr {$stage * $step}]
   if {$distance <= abs($centre_y - $pin_y)} {
@@ -436,10 +471,14 @@ for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
   place_at $buffer $x $y
   set net [new_clock_net ${name}_net]
   [$buffer findITerm X] connect $net
-  [$driven findITerm A] connect $net
-  set driven $buffer
+  foreach iterm $driven_inputs {
+    $iterm connect $net
+  }
+  set driven_inputs [list [$buffer findITerm A]]
 }
-[$driven findITerm A] connect $clock_net
+foreach iterm $driven_inputs {
+  $iterm connect $clock_net
+}
 global_connect
 
 set left_on_clock 0

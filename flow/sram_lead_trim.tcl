@@ -6,14 +6,18 @@
 # than the target gets a clock buffer between its feed and its own SRAM clock buffer, one a round,
 # for up to three rounds. Each buffer delays that SRAM port's clock alone; the read paths of the
 # port lose what its lead loses, and the timing repair that follows sees them.
-# A stage is added only while the port still leads its earliest capture flip-flop by more than one
-# stage's delay, because a port clocked after that flip-flop takes the time from its half-cycle
-# read path: in run r13a, weight RAM 1 port 0 got three stages against a fitter flip-flop 0.705 ns
-# later and then arrived after the register file's read flip-flops, which missed setup by 0.058 ns.
+# A stage is added only while the port's read paths keep trim_keep of setup slack after it,
+# because every stage takes its delay from them: in run r13a, weight RAM 1 port 0 got three stages
+# against a fitter flip-flop 0.705 ns later and then arrived after the register file's read
+# flip-flops, whose half-cycle path missed setup by 0.058 ns. A rule on the earliest capture
+# flip-flop alone (commit 81d92a1) left weight RAM 1 port 0 and weight RAM 0 port 1 untrimmed at
+# 0.628 and 0.535 ns on the global routes of run r14a, whose capture flip-flops spread over 0.73
+# and 0.45 ns.
 # Sourced from flow/pre_detail_route.tcl with global-route parasitics estimated.
 
 set trim_target 0.15
 set trim_stage 0.2
+set trim_keep 0.15
 set trim_rounds 3
 set micron [[ord::get_db_block] getDbUnitsPerMicron]
 
@@ -75,6 +79,25 @@ proc trim_ports {} {
   return $ports
 }
 
+# worst setup slack at ss through the read-data pins of a port
+proc trim_read_slack {iterm} {
+  set port [string index [[$iterm getMTerm] getName] end]
+  set worst ""
+  foreach pin [get_pins "[[$iterm getInst] getName]/dout$port*"] {
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+      continue
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    utl::error FLW 970 "no setup slack on the read-data pins of [[$iterm getInst] getName] port $port"
+  }
+  return $worst
+}
+
 proc trim_lead {pin} {
   set capture [trim_capture_arrival $pin]
   set clock [trim_rise_arrival [trim_sta_pin $pin]]
@@ -100,9 +123,10 @@ for {set round 0} {$round <= $trim_rounds} {incr round} {
     set lead [trim_lead $pin]
     set earliest_lead [expr {[trim_capture_arrival $pin earliest] - [trim_rise_arrival [trim_sta_pin $pin]]}]
     set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-    utl::info FLW 961 [format "%s: lead %.3f ns on the global routes (%.3f ns on the earliest capture flip-flop), round %d" \
-      $name $lead $earliest_lead $round]
-    if {$lead > $trim_target && $earliest_lead > $trim_stage} {
+    set read_slack [trim_read_slack $pin]
+    utl::info FLW 961 [format "%s: lead %.3f ns on the global routes (%.3f ns on the earliest capture flip-flop), read slack %.3f ns, round %d" \
+      $name $lead $earliest_lead $read_slack $round]
+    if {$lead > $trim_target && $read_slack - $trim_stage > $trim_keep} {
       lappend over $buffer
     }
   }
