@@ -104,8 +104,8 @@ eco: route
 	fi
 
 # hand-off views of the final database: SPEF and a timing model for each corner, each in a session
-# of its own, and the abstract, netlists, constraints and GDS; then every view is read back by the
-# tool that uses it
+# of its own, the model from the constraints without their input drivers; then the SDC of each
+# mode, the abstract, netlists and GDS; then every view is read back by the tool that uses it
 VIEW_DIR := build/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_ODB ?= $(SIGNOFF_RESULTS)/6_final.odb
@@ -116,13 +116,14 @@ VIEW_READ = python3 flow/read_views.py --platform $(FLOW_BUILD)/platform/sky130h
 .PHONY: views views-read views-fails
 views:
 	mkdir -p $(VIEW_DIR)
-	rm -f $(VIEW_DIR)/congaree_trg*
-	for view in $(addprefix func/,$(VIEW_CORNERS)) shift/tt_025C_1v80; do \
-	  mode=$${view%/*}; corner=$${view#*/}; \
-	  VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_SDC=constraints/$$mode.sdc VIEW_DIR=$(VIEW_DIR) \
+	rm -rf $(VIEW_DIR)/congaree_trg* $(VIEW_DIR)/model
+	for view in $(foreach corner,$(VIEW_CORNERS),model/func/$(corner) constraints/func/$(corner)) \
+	    constraints/shift/tt_025C_1v80; do \
+	  part=$${view%%/*}; mode=$${view#*/}; mode=$${mode%/*}; corner=$${view##*/}; \
+	  VIEW_PART=$$part VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_SDC=constraints/$$mode.sdc VIEW_DIR=$(VIEW_DIR) \
 	    VIEW_ODB=$(VIEW_ODB) PLATFORM_DIR=$(FLOW_BUILD)/platform/sky130hd \
-	    openroad -exit -no_splash -threads $(VIEW_THREADS) flow/write_views.tcl > $(VIEW_DIR)/$${mode}_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEW_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	    openroad -exit -no_splash -threads $(VIEW_THREADS) flow/write_views.tcl > $(VIEW_DIR)/$${part}_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/$${part}_$${mode}_$$corner.log; exit 1; }; \
 	done
 	cp $(VIEW_GDS) $(VIEW_DIR)/congaree_trg.gds
 	ls -l $(VIEW_DIR)
@@ -150,6 +151,16 @@ integration-figures-fails:
 	! $(INTEGRATION_FIGURES) --views build/integration/bad_views --out build/integration/bad.txt \
 	  | tee build/integration/bad.log
 	grep -q "^INTEGRATION FIGURES FAIL: pin hit0_valid is not on an edge" build/integration/bad.log
+
+# the timing model's session must stop on constraints that have no set_driving_cell to leave out
+.PHONY: views-model-fails
+views-model-fails:
+	rm -rf build/views_model_fails && mkdir -p build/views_model_fails
+	sed '/^set_driving_cell/d' constraints/func.sdc > build/views_model_fails/func.sdc
+	! VIEW_PART=model VIEW_CORNER=tt_025C_1v80 VIEW_MODE=func VIEW_SDC=build/views_model_fails/func.sdc \
+	  VIEW_DIR=build/views_model_fails VIEW_ODB=/nonexistent.odb PLATFORM_DIR=$(FLOW_BUILD)/platform/sky130hd \
+	  openroad -exit -no_splash -threads 1 flow/write_views.tcl > build/views_model_fails/write.log 2>&1
+	grep -q "no set_driving_cell in build/views_model_fails/func.sdc" build/views_model_fails/write.log
 
 # the read-back must reject a copy of the views with the ss parasitics cut in half and the ff
 # timing model left out, and pass the twelve others
@@ -243,7 +254,7 @@ signoff: eco
 	status=0; \
 	mkdir -p build/signoff; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
-	for check in clock-levels clock-levels-fails views integration-figures integration-figures-fails check-sram-clock check-floorplan scan-flush four-state four-state-fails four-state-netlist-fails check-driven-fails rc-fit rc-fit-fails stage-margins stage-margins-fails; do \
+	for check in clock-levels clock-levels-fails views views-model-fails integration-figures integration-figures-fails check-sram-clock check-floorplan scan-flush four-state four-state-fails four-state-netlist-fails check-driven-fails rc-fit rc-fit-fails stage-margins stage-margins-fails; do \
 	  $(MAKE) --no-print-directory $$check SCAN_ODB=$(SIGNOFF_RESULTS)/6_final.odb PLACED_ODB=$(SIGNOFF_RESULTS)/6_final.odb CLOCK_LEVELS_ODB=$(SIGNOFF_RESULTS)/6_final.odb \
 	    || { echo "FAILED: $$check"; status=1; }; \
 	done; \

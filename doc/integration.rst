@@ -8,7 +8,7 @@ The figures below are those of release 1.2: the database of run ``trial9`` (rele
 Hand-off views
 --------------
 
-``make views`` builds the views below from the final routed database into build/views. Each corner's parasitics and timing model are written in an OpenROAD session of their own, because a session that holds several corners gives the fast model the slow corner's clock-to-output delays. The timing model leaves out the input drivers and the clock source latency, which the parent sets. The SDC files are written after the constraints have been read on the built tree, so the port budgets, which count from the mean clock arrival, appear there with their reference pins.
+``make views`` builds the views below from the final routed database into build/views. Each corner's parasitics and timing model are written in an OpenROAD session of their own, because a session that holds several corners gives the fast model the slow corner's clock-to-output delays. The timing model leaves out the input drivers and the clock source latency, which the parent sets: it is written from a copy of the mode's constraints without their ``set_driving_cell`` commands, because OpenSTA's ``set_drive 0`` leaves a driving cell in place (the models of release 1.2, written that way, carried the ``buf_4`` driver's delay in every input arc). The SDC files are written after the constraints have been read on the built tree, so the port budgets, which count from the mean clock arrival, appear there with their reference pins.
 
 .. list-table::
    :header-rows: 1

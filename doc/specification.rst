@@ -518,20 +518,23 @@ Both clocks enter at the middle of the south gap, ``clk`` at x = 733.5 um. The t
    * - root
      - one ``clkbuf_16``
      - beside the pin, driving the top node in one stage
-   * - distribution, three levels
-     - ``clkbuf_16``, each driving four cells below it
-     - at the centre of its children's bounding box
+   * - distribution, upper two levels
+     - one buffer for each of the four branches below, ``clkbuf_4`` to ``clkbuf_16`` by the branch's load, all on the parent's net
+     - at the centre of the children's bounding box
+   * - distribution, lowest level
+     - one buffer driving four taps, ``clkbuf_4`` to ``clkbuf_16`` by their load
+     - at the centre of the children's bounding box
    * - tap
-     - ``clkbuf_16``, each driving up to eight group drivers
+     - ``clkbuf_4`` to ``clkbuf_16`` by load, each driving up to eight group drivers
      - at the centroid of its drivers
    * - group driver
-     - a clock gate (``sdlclkp_2`` or ``sdlclkp_4``) for gated flip-flops, a matching ``clkbuf_4`` to ``clkbuf_16`` for free ones
+     - a clock gate (``sdlclkp_4``) for gated flip-flops, a matching ``clkbuf_4`` for free ones
      - at the centroid of its group
    * - leaf
-     - ``clkbuf_2`` to ``clkbuf_16`` by the number of flip-flops, at most 24
+     - ``clkbuf_4`` to ``clkbuf_16`` by the estimated load of its pins and wire, at most 24 flip-flops within 120 um
      - at the centroid of its flip-flops
 
-The drivers are split among the taps by count, so every tap serves about the same number of drivers, and the same number of splits is made everywhere. A group holds at most 120 flip-flops within a half-perimeter of 450 um, taken from one of eight tap regions (four columns across the sinks by two rows across the band). A clock gate whose flip-flops fall into more than one group is cloned for each further group, and every clone has its ``GATE`` and ``SCE`` pins on the same nets as the original, so ``scan_en`` still opens every clone in shift mode. A free group is driven by a clock buffer where a gated one has its gate, so that both paths pass the same number of cells. No delay cell and no non-default routing rule is used in the tree.
+The drivers are split among the taps by count, so every tap serves about the same number of drivers, and the same number of splits is made everywhere. A group holds at most 96 flip-flops within a half-perimeter of 300 um, taken from one of eight tap regions (four columns across the sinks by two rows across the band). A clock gate whose flip-flops fall into more than one group is cloned for each further group, and every clone has its ``GATE`` and ``SCE`` pins on the same nets as the original, so ``scan_en`` still opens every clone in shift mode. A free group is driven by a clock buffer where a gated one has its gate, so that both paths pass the same number of cells. No delay cell and no non-default routing rule is used in the tree.
 
 Each SRAM clock pin is a sink of the leaf level with a ``clkbuf_2`` of its own beside the pin, fed from the free group of its region. Its arrival is held to the capture flip-flops of its read data as given in SRAM clock arrival, and a lead that is too large on the global routes is trimmed by clock buffer stages ahead of the pin's buffer. The 88 flip-flops of ``reg_clk`` in the south gap get their own small tree from the tool's tree builder. After the clock tree is built the constraints are read again, so that the port budgets count from the built tree.
 
@@ -615,9 +618,9 @@ Clock tree
 
 The figures below come from the netlist of the placed design, the kit's Liberty views and the fitted clock wire of 0.679 ohm/um and 0.173 fF/um (flow/clock_budget.py). The tree of ``clk`` serves 5,830 flip-flops, 835 of them free and 4,995 behind the 57 clock gates, and the 14 SRAM clock pins. A flip-flop's clock pin takes 2.18 fF at tt and its leaf wire about 9.7 um (1.7 fF), from the mean nearest-neighbour spacing of 8.8 um.
 
-The leaf size follows from the 150 ps limit on the clock-pin transition at tt. With that load per sink a ``clkbuf_4`` meets the limit up to 12 flip-flops, a ``clkbuf_8`` up to 21 and a ``clkbuf_16`` up to 34. A leaf therefore holds at most 24 flip-flops and takes the smallest of these cells that covers its count (at most 4 on ``clkbuf_2``, 8 on ``clkbuf_4``, 16 on ``clkbuf_8``, more on ``clkbuf_16``).
+The leaf size follows from the 150 ps limit on the clock-pin transition at tt. With that load per sink a ``clkbuf_4`` meets the limit up to 12 flip-flops, a ``clkbuf_8`` up to 21 and a ``clkbuf_16`` up to 34. A leaf therefore holds at most 24 flip-flops within 120 um. Its cell is chosen by the estimated load, 2.2 fF a flip-flop pin and 6.9 fF an SRAM clock pin plus 0.173 fF/um over the half-perimeter of the leaf (10 um a sink where that is longer): ``clkbuf_4`` up to 32 fF, ``clkbuf_8`` up to 57 fF and ``clkbuf_16`` above. A count alone left leaves of two to eight flip-flops spread over their wire on ``clkbuf_2`` and ``clkbuf_4``, which missed the slew limit on 97 pins in run r13a. Taps and distribution buffers take the same cells by the same limits, a distribution buffer by its branch's load: 5 fF for each buffer input below it and the wire to the farthest of them.
 
-The insertion delay is a sum of seven stages. At ss with the 5% late derate a ``clkbuf_16`` driving 450 um of clock wire takes about 0.40 ns, a node driving branches of 300 um about 0.44 ns, a ``sdlclkp_4`` driving eight leaves over 150 um 0.56 ns and a ``clkbuf_16`` leaf with 34 flip-flops 0.49 ns. The root drives about 1,130 um to the top node (about 0.53 ns), and the three distribution levels and the taps take 0.35 to 0.6 ns each. The sum comes to about 3.5 ns for a free flip-flop and 3.8 ns for a gated one, within the target of 3.8 ns for the mean insertion at ss. Because every path passes the same cells, the skew comes only from the load and wire of each stage. The spread of those over the stages (about ±0.15 ns for each of the tap, driver and leaf stages) leaves the skew over all flip-flops above the 0.5 ns target, which is kept open.
+The insertion delay is a sum of seven stages. At ss with the 5% late derate a ``clkbuf_16`` driving 450 um of clock wire takes about 0.40 ns, a node driving branches of 300 um about 0.44 ns, a ``sdlclkp_4`` driving eight leaves over 150 um 0.56 ns and a ``clkbuf_16`` leaf with 34 flip-flops 0.49 ns. The root drives about 1,130 um to the top node (about 0.53 ns), and the three distribution levels and the taps take 0.35 to 0.6 ns each when every branch has a buffer of its own. A single ``clkbuf_16`` driving all four branches of about 500 um has a 0.71 ns slew at its output at ss and takes 0.8 to 0.9 ns a stage (run r14a's tree stage), so the upper two levels, whose branches are longest, get one buffer a branch. At the lowest level the four taps lie close enough for one buffer, which saves 0.4 mW of clock power for 0.1 ns of skew (trees t and u of the designed-tree run record). The sum comes to about 3.5 ns for a free flip-flop and 3.8 ns for a gated one, within the target of 3.8 ns for the mean insertion at ss. Because every path passes the same cells, the skew comes only from the load and wire of each stage. The spread of those over the stages (about ±0.15 ns for each of the tap, driver and leaf stages) leaves the skew over all flip-flops above the 0.5 ns target, which is kept open.
 
 The clock power at tt is estimated from the switched capacitance and the workload's gating. One pF switched in every cycle at 1.8 V and 79.5 MHz costs 0.26 mW. The free flip-flops, the SRAM clock pins and their leaves switch in every cycle (about 3.3 pF), as do the trunk, the distribution levels, the taps and the gate inputs. The gated flip-flops switch only when their gate is open, which over the workload is 32% of their cycles, weighted by flip-flop count (the segment finders' gates are open 92% of the time, the fitter's bias gates 0.2%), so their 19 pF counts as about 6.2 pF. With the cells' own internal power the estimate for the clock network comes to about 5.6 mW, against 14.53 mW for the tree of release 1.2, whose stock tree held 924 ``clkbuf_16`` and 646 clock inverters. The figure is a lower bound, since the estimate counts wire as Steiner trees. The power of the flip-flops' own clock pins (about 8.9 mW) is counted with the sequential cells. The clock-network target is 11.0 mW and the total 83.0 mW (sign-off's power check).
 

@@ -122,3 +122,52 @@ Run r13a took the tree of commit 4be87d5 through global and detailed routing at 
 The setup miss is the half-cycle read of weight RAM 1 port 0 into the register file. The lead trim had given that port three stages against a fitter flip-flop 0.705 ns later than the register file's flip-flops, so the macro's clock arrived after them (commit 81d92a1 adds a stage only while the port leads its earliest capture flip-flop by more than 0.2 ns). The capture flip-flops of one port still spread by up to 0.85 ns (weight RAM 0 port 1 on the global routes of the next run), so that rule leaves those ports untrimmed, and a routed lead over the 0.5 ns limit is likely until the spread is cut. The slew misses sit on leaves of two to eight flip-flops on ``clkbuf_2`` and ``clkbuf_4`` whose wire the count-based sizing left out, and on gate clones that drive up to 14 leaves over 350 um (0.42 ns at their outputs).
 
 The flow now sizes each leaf by its estimated load (pins and half-perimeter wire) on ``clkbuf_4`` to ``clkbuf_16``, limits a group to 96 flip-flops within 300 um and a leaf to 120 um, and drives every free group with a ``clkbuf_4``, closer to a gate's delay. On the placed design of run r13a that tree (tree q) gives 3.162 / 3.800 / 4.244 ns at the tree stage, with gate stages at 0.48 ns and matching stages at 0.37 ns at the median. It has not been routed.
+
+Run r14a and trees r to u
+-------------------------
+
+Run r14a took tree q of commit c420605 through global routing and into detailed routing on a placed design equal to run r13a's (half-perimeter wire 2,398,920.6 um); the machine was replaced during detailed routing, so it has no routed figures. On its global routes, timing repair left setup WNS +0.26 ns; after the five rounds of antenna repair (about 11,000 diodes) the worst setup slack before detailed routing was -0.10 ns. Weight RAM 1 port 0 led its capture flip-flops by 0.628 ns with a read slack of -0.097 ns, and the SRAM lead trim of commit 81d92a1 gave it no stage; its capture flip-flops were the fitter's ``fetch_word`` over 18 leaves (3.548 to 4.332 ns) and the register file's ``core_rdata`` (3.92 to 4.30 ns), against the macro's clock pin at 3.679 ns.
+
+The tree stage of run r14a (``make clock-report`` at ss) put the input of each distribution level at 0.579 ns (top node), 1.480, 2.284 ns (taps at 2.855 ns, group drivers at about 3.375 ns and leaves at 3.716 ns): each node was one ``clkbuf_16`` driving four branches of about 500 um, with a 0.71 ns slew at its output. Trees r to u were built on the same placed database, each in a session of its own, with clock arrivals at ss on placement parasitics and ``make clock-power`` at tt with release 1.2's workload activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Structure
+     - Insertion min / mean / max (ns)
+     - Skew (ns)
+     - Clock network power (mW)
+     - Clock wire, half-perimeter (um)
+   * - q
+     - one ``clkbuf_16`` a distribution node (commit c420605)
+     - 3.153 / 3.800 / 4.244
+     - 1.091
+     - 10.4
+     - 125,774
+   * - r
+     - one ``clkbuf_16`` a branch at every node
+     - 2.591 / 3.108 / 3.409
+     - 0.818
+     - 11.7
+     - 134,682
+   * - s
+     - as r, each branch buffer sized by its pins and wire (``clkbuf_4`` to ``clkbuf_16``)
+     - 2.615 / 3.137 / 3.460
+     - 0.844
+     - 11.2
+     -
+   * - t
+     - as s, taps sized by their load
+     - 2.727 / 3.178 / 3.460
+     - 0.733
+     - 10.8
+     -
+   * - u
+     - as t, one buffer a branch only at the upper two levels (``CLOCK_SPLIT_LEVEL = 2``)
+     - 2.745 / 3.262 / 3.584
+     - 0.839
+     - 10.4
+     - 130,007
+
+Tree t has 168 ``clkbuf_16``, 273 ``clkbuf_8`` and 647 ``clkbuf_4`` in the tree. In run r13a the routed clock network took about 0.2 mW more than the tree-stage estimate, which puts tree t at the 11.0 mW limit and tree u 0.6 mW under it; tree u is the flow's setting (commit bdd501f), and tree t was routed beside it as run r15b. No tree reaches the 0.5 ns skew target: the taps of tree u spread from 2.989 to 3.449 ns, and below them each stage still adds about ±0.15 ns from its load and wire, as on tree m.
