@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
 
 # cell levels from the root to every flip-flop of clk; an SRAM clock pin can sit deeper, behind
-# the stages of its lead trim
+# the stages of its lead trim, and antenna diodes are left out
 set counts {}
 set nets [list [list [[[$block findInst clock_root] findITerm X] getNet] 1]]
 while {[llength $nets]} {
@@ -19,6 +19,10 @@ while {[llength $nets]} {
           lappend nets [list [$output getNet] [expr {$level + 1}]]
         }
       }
+    } elseif {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      # an antenna diode on a clock net is no sink: after antenna repair 251 diodes sat on the
+      # nets of levels 2 to 7 of run r15a and were counted as flip-flops
+      continue
     } elseif {![[$inst getMaster] isBlock]} {
       dict incr counts $level
     }

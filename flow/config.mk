@@ -50,6 +50,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MACRO_PLACE_HALO = 10 10
 export STARTING_UTILIZATION = 0.46
 export DIE_ASPECT_RATIO = 1.3
+export FROZEN_DIE_HEIGHT = 1799.6
 export CORE_MARGIN = 10
 # the per-layer resistance and capacitance fitted to this block's extraction (flow/rc_fit.py), in
 # place of the platform's table, from the floorplan on
@@ -109,7 +110,7 @@ export CLOCK_MATCH_CELLS = 99 clkbuf_4
 export CLOCK_GATE_CELLS = 99 sdlclkp_4
 export CLOCK_SRAM_CELL = clkbuf_2
 export CLOCK_TREE_CELL = clkbuf_16
-export CLOCK_SPLIT_LEVEL = 2
+export CLOCK_SPLIT_LEVEL = 1
 export CLOCK_NODE_CELLS = 32 clkbuf_4 57 clkbuf_8 999 clkbuf_16
 export CLOCK_TREE_BRANCHING = 4
 export CLOCK_TAP_FANOUT = 8
