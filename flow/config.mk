@@ -63,24 +63,6 @@ export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 
-# Setup margins by stage, in ns: each stage's estimate less its margin must stay at or below
-# sign-off's WNS and within 0.25 ns of it (make stage-margins). In run trial3, placement read
-# +0.278 ns, the tree +0.576 ns (after repair to a 0.45 ns margin) and global routing -0.062 ns,
-# against a sign-off of +0.057 ns: the tree's placement wires miss the detours of the routed
-# read-data nets along the macro edges. Placement has no timing repair of its own; its margin of
-# 0.30 ns holds for a sign-off between 0 and +0.228 ns. The tree's estimate stood 0.31 ns (trial2)
-# and 0.52 ns (trial3) above sign-off, so it repairs to a margin of 0.60 ns. Global routing, whose
-# estimate was below sign-off in trial3, took none in run trial4, where its estimate after the
-# repair that follows antenna repair read +0.049 ns against a sign-off of +0.020 ns: 0.029 ns
-# optimistic. At a margin of 0.08 ns (run trial5) it read +0.105 ns against a sign-off of
-# -0.004 ns, 0.109 ns optimistic, and the one path that sign-off failed (weight RAM 1 into the
-# register file) had stood above the margin there. At 0.15 ns (runs trial6 and trial7) sign-off
-# read +0.005 and +0.007 ns while the global routes read +0.234 and +0.165 ns, so the path that
-# sign-off finds worst stood 0.16 to 0.23 ns above its routed slack at global route, beyond the
-# margin, and the repair never worked on it. Global routing now takes 0.30 ns, above that gap.
-# The tree and global routing repair to their margin.
-export STAGE_MARGIN_PLACE = 0.30
-
 # the pins are placed with the floorplan, so the flow skips the placement without pins and the
 # chains are stitched after the timing-driven global placement instead
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
@@ -136,6 +118,26 @@ export STAGE_MARGIN_GRT = 0.30
 
 # finish
 export USE_FILL = 1
+
+# stage margin check
+# Setup margins by stage, in ns: each stage's estimate less its margin must stay at or below
+# sign-off's WNS and within 0.25 ns of it (make stage-margins). In run trial3, placement read
+# +0.278 ns, the tree +0.576 ns (after repair to a 0.45 ns margin) and global routing -0.062 ns,
+# against a sign-off of +0.057 ns: the tree's placement wires miss the detours of the routed
+# read-data nets along the macro edges. Placement has no timing repair of its own; its margin of
+# 0.30 ns holds for a sign-off between 0 and +0.228 ns. The tree's estimate stood 0.31 ns (trial2)
+# and 0.52 ns (trial3) above sign-off, so it repairs to a margin of 0.60 ns. Global routing, whose
+# estimate was below sign-off in trial3, took none in run trial4, where its estimate after the
+# repair that follows antenna repair read +0.049 ns against a sign-off of +0.020 ns: 0.029 ns
+# optimistic. At a margin of 0.08 ns (run trial5) it read +0.105 ns against a sign-off of
+# -0.004 ns, 0.109 ns optimistic, and the one path that sign-off failed (weight RAM 1 into the
+# register file) had stood above the margin there. At 0.15 ns (runs trial6 and trial7) sign-off
+# read +0.005 and +0.007 ns while the global routes read +0.234 and +0.165 ns, so the path that
+# sign-off finds worst stood 0.16 to 0.23 ns above its routed slack at global route, beyond the
+# margin, and the repair never worked on it. Global routing now takes 0.30 ns, above that gap.
+# The tree and global routing repair to their margin.
+# Placement's margin is read only by make stage-margins, so it stands outside every stage's stamp.
+export STAGE_MARGIN_PLACE = 0.30
 
 # stage stamps
 # stages also depend on their own scripts and settings, by content (the top-level Makefile's flow-stamps)
