@@ -102,7 +102,9 @@ export CLOCK_CLUSTER_DIAMETER = 80
 export SRAM_OUTPUT_BUFFERS ?= 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
-export STAGE_MARGIN_CTS = 0.60
+# Runs r15a and r15b read +0.560 and +0.495 ns after the tree's repair against sign-off's +0.157
+# and +0.195 ns, so any margin from 0.403 to 0.550 ns keeps both within 0.25 ns and not optimistic.
+export STAGE_MARGIN_CTS = 0.45
 
 # Timing repair after the tree and after global routing keeps the buffers that repair has
 # inserted. Repair after global routing fixed 28 capacitance misses and then took buffers out
@@ -137,7 +139,9 @@ export USE_FILL = 1
 # margin, and the repair never worked on it. Global routing now takes 0.30 ns, above that gap.
 # The tree and global routing repair to their margin.
 # Placement's margin is read only by make stage-margins, so it stands outside every stage's stamp.
-export STAGE_MARGIN_PLACE = 0.30
+# Placement read +0.205 ns in runs r15a and r15b against sign-off's +0.157 and +0.195 ns, and 0.30
+# ns then stood 0.252 and 0.290 ns below sign-off; 0.048 to 0.260 ns holds both.
+export STAGE_MARGIN_PLACE = 0.15
 
 # stage stamps
 # stages also depend on their own scripts and settings, by content (the top-level Makefile's flow-stamps)

@@ -102,6 +102,26 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Nets that still break an antenna rule lose their wires too. In run r15b net7335 kept a met1 run
+# at _217_/A with a side-area ratio of 1990 against 400, away from its 28 diodes, and repair after
+# the route stage gave up on it because the net already had diodes (GRT-0243). Routed again, the
+# net takes new wires, and the antenna rounds below add diodes where they are still needed.
+set antenna_report $::env(REPORTS_DIR)/5_eco_antennas_before.log
+check_antennas -report_file $antenna_report
+set antenna_nets 0
+set net_name ""
+set report [open $antenna_report]
+while {[gets $report line] >= 0} {
+  if {[regexp {^\s*Net:\s+(\S+)} $line -> name]} {
+    set net_name $name
+  } elseif {[string match *VIOLATED* $line] && $net_name ne "" && ![dict exists $touched $net_name]} {
+    dict set touched $net_name 1
+    incr antenna_nets
+  }
+}
+close $report
+utl::info FLW 941 "$antenna_nets nets that break an antenna rule are routed again"
+
 proc unroute {names} {
   foreach name $names {
     set net [$::block findNet $name]
