@@ -171,3 +171,69 @@ The tree stage of run r14a (``make clock-report`` at ss) put the input of each d
      - 130,007
 
 Tree t has 168 ``clkbuf_16``, 273 ``clkbuf_8`` and 647 ``clkbuf_4`` in the tree. In run r13a the routed clock network took about 0.2 mW more than the tree-stage estimate, which puts tree t at the 11.0 mW limit and tree u 0.6 mW under it; tree u is the flow's setting (commit bdd501f), and tree t was routed beside it as run r15b. No tree reaches the 0.5 ns skew target: the taps of tree u spread from 2.989 to 3.449 ns, and below them each stage still adds about ±0.15 ns from its load and wire, as on tree m.
+
+Runs r15a and r15b, full rebuild
+--------------------------------
+
+Both runs built the block from rtl/ in an empty build folder at seven threads, side by side: run r15a with tree u (commit bdd501f) and run r15b with tree t (the same commit with ``CLOCK_SPLIT_LEVEL = 1``). Synthesis to the repair on the routed database took 2 h 13 min. Each then ran ``make signoff`` (``signoff run`` and the own checks) on its results ``eco``. Excerpts are in runs/signoff_r15a.txt and runs/signoff_r15b.txt, and runs/clock_tree_r15b.png shows run r15b's routed tree (``make clock-picture``).
+
+.. list-table:: Release 1.2 against runs r15a and r15b (sign-off's extraction; not signed off)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Run r15a (tree u)
+     - Run r15b (tree t)
+   * - clock network power at tt (mW)
+     - 14.53
+     - 10.54
+     - 11.00 (10.9987)
+   * - total power (mW)
+     - 86.59
+     - 82.44
+     - 82.89
+   * - ``clk`` mean insertion at ss (ns)
+     - 4.49
+     - 3.154
+     - 3.036
+   * - ``clk`` skew, sign-off's clock check (ns)
+     -
+     - 0.904
+     - 0.803
+   * - port skew (ns)
+     - 0.429
+     - 0.330
+     - 0.355
+   * - clock-pin slew at tt (ps)
+     - pass
+     - 133
+     - 135
+   * - setup WNS at ss, hold WNS at ff (ns)
+     - +0.043, +0.051
+     - +0.157, +0.086
+     - +0.195, +0.083
+   * - worst SRAM clock lead at ss, ff (ns)
+     - 0.417, 0.090
+     - 0.526 (fails), 0.189
+     - 0.445, 0.156
+   * - RC fit, paths within 5% of 200
+     - 169
+     - 171
+     - 179
+   * - die area (um²)
+     - 4,210,128
+     - 4,210,596 (fails)
+     - 4,210,596 (fails)
+
+Sign-off failed in both runs on the die area goal of the locked limits (at most 4,210,200 um²). The floorplan derives the die from the synthesized area, and the flag logic of release 1.2, now part of rtl/, adds 210 um² of cells, so the rule gave a die of 2339.61 × 1799.70 um in place of release 1.1's 2339.48 × 1799.60 um. The outline was frozen with the RTL of release 1.1, and commit a7e3fd1 holds the die there (46.001% utilization). Run r15b also failed on one antenna violation (``net7335`` on met1 at ``_217_/A``, side-area ratio 1990 against 400), which the route stage's repair had left because the net already carried 28 diodes (GRT-0243). The record check failed in both runs on release 1.2's recorded cell area, excepted endpoints and power, which a new release records afresh.
+
+Of the own checks, views (14 VIEW PASS), integration figures, floorplan, scan flush, four-state and the checks on bad inputs passed in both runs. The others:
+
+- ``make clock-levels`` failed on run r15a's database, because it counted 251 antenna diodes on the clock nets as flip-flops (levels 2 to 7). With antenna cells left out it reads ``7 5830`` on both runs and still fails on the copy with a deeper leaf.
+- ``make check-sram-clock`` failed in run r15a on weight RAM 1 port 0 (0.526 ns ahead of ``u_register_file/core_rdata[30]`` at ss). On the global routes that port led by 0.564 ns with 0.177 ns of read slack, so the trim gave it no stage. Tree t brought it to 0.417 ns on the global routes and 0.445 ns routed. The flow now builds tree t (commit a7e3fd1).
+- ``make rc-fit`` failed in both runs (171 and 179 of 200 within 5%, worst -7.28% and -7.13%, mean 2.93% and 2.25%). The misses are still SRAM read paths and the candidate builder's ``nearest_index`` paths, on which the estimate is low by 5 to 7%.
+- ``make stage-margins`` failed in both runs. Placement read +0.205 ns and the tree +0.560 and +0.495 ns, so with margins of 0.30 and 0.60 ns placement stood 0.252 and 0.290 ns below sign-off and run r15b's tree 0.300 ns below it. Global routing stood within 0.230 ns. Commit dac00df takes 0.15 ns for placement and 0.45 ns for the tree, the middle of the ranges that hold both runs.
+
+Tree t's clock network power in run r15b is 1.3 µW under the 11.0 mW goal, which leaves no margin for a new placement. The skew target of 0.5 ns is missed by every tree tried (q, u and t, best 0.803 ns at sign-off in run r15b). ``make route-check`` has not been run on either database.
+
+Run r16a (commit dac00df: frozen outline, tree t, new stage margins, antenna nets routed again in the repair) was started after these runs and has not finished.

@@ -516,3 +516,33 @@ One row per run of the flow that decided something. Setup figures are at ss_100C
      - 0
      - clock power 9.87 mW, total 81.80 mW, insertion 3.870 ns, skew 1.168 ns, clock slew 225 ps
      - runs/clock_tree_designed.rst
+   * - r14a, tree q (commit c420605)
+     - 02748e1
+     - 7 threads, stopped in detailed routing when the machine was replaced; global routes: setup +0.26 ns after repair, -0.10 ns after five antenna rounds (about 11,000 diodes)
+     - -0.10 (global routes)
+     - not judged
+     - not judged
+     - 0
+     - not run
+     - 4.2106e6 um2 die
+     - runs/clock_tree_designed.rst
+   * - r15a, tree u (commit bdd501f), full rebuild
+     - 02748e1
+     - 7 threads, synthesis to repair on the routed database in 2 h 13 min; make signoff: SIGNOFF FAIL on goals (die area) and record; own checks fail on SRAM clock lead (0.526 ns), RC fit, stage margins and clock levels (diodes counted)
+     - +0.157
+     - 0.00
+     - +0.086
+     - 0
+     - 0
+     - 4.2106e6 um2 die, 69,932 cells; clock power 10.54 mW, total 82.44 mW, insertion 3.154 ns
+     - runs/clock_tree_designed.rst, runs/signoff_r15a.txt
+   * - r15b, tree t (bdd501f with CLOCK_SPLIT_LEVEL 1), full rebuild
+     - 02748e1
+     - as r15a, side by side; make signoff: SIGNOFF FAIL on antenna (one net), goals (die area) and record; own checks fail on RC fit and stage margins
+     - +0.195
+     - 0.00
+     - +0.083
+     - 0
+     - 0
+     - 4.2106e6 um2 die, 70,104 cells; clock power 11.00 mW, total 82.89 mW, insertion 3.036 ns
+     - runs/clock_tree_designed.rst, runs/signoff_r15b.txt

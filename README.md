@@ -16,7 +16,7 @@ The ECO (`make eco-flag`, runs/eco_flag.rst) copies the fan-in cone of the new r
 
 ## Main line
 
-The main line carries release 1.2's function in rtl/, tb/ and model/: the saturation flag is part of the output stage's RTL, and the testbench equals release 1.2's. The ECO's patches, its make targets and its sign-off configuration are retired, and `make signoff` builds the whole block from rtl/ with the flow of flow/. Work toward release 1.3 (a clock tree designed from the placement of its sinks, the SRAM rows on the global-route grid and the fitted RC table from the floorplan on) is under way and is not signed off. Its first routed run (r13a, runs/clock_tree_designed.rst) cut the clock network power from 14.53 to 9.87 mW and the mean insertion from 4.49 to 3.87 ns, but missed setup by 0.059 ns, the 150 ps clock-pin slew on 97 pins and routing at one SRAM pin; the flow has since been changed for each, and that has not been run to sign-off. Until release 1.3 is recorded, the figures below are those of release 1.2.
+The main line carries release 1.2's function in rtl/, tb/ and model/: the saturation flag is part of the output stage's RTL, and the testbench equals release 1.2's. The ECO's patches, its make targets and its sign-off configuration are retired, and `make signoff` builds the whole block from rtl/ with the flow of flow/. Work toward release 1.3 (a clock tree designed from the placement of its sinks, the SRAM rows on the global-route grid and the fitted RC table from the floorplan on) is under way and is not signed off. Runs r15a and r15b rebuilt the block from rtl/ with two trees (runs/clock_tree_designed.rst). Run r15b, whose tree the flow now builds, met timing (setup +0.195 ns at ss, hold +0.083 ns at ff), took 11.00 mW in the clock network and 82.89 mW in all, against 14.53 and 86.59 mW for release 1.2, and reached the flip-flops 3.036 ns after the pin at ss, against 4.49 ns. Sign-off failed there on the die area, which the floorplan had derived afresh from the larger netlist, and on one antenna violation. The flow now keeps release 1.1's frozen outline, routes such nets again in the repair and takes new stage margins; that flow (run r16a) has not yet been run to sign-off. The clock skew of 0.803 ns misses its 0.5 ns target and stands in signoff/pending. Until release 1.3 is recorded, the figures below are those of release 1.2.
 
 Each release is rebuilt from its own commit, in a clone with an empty build folder:
 
@@ -62,7 +62,7 @@ Figures come from `signoff run signoff/congaree_trg_eco.toml --record` on the EC
 
 Closed with release 1.2: the saturation flag, as an ECO whose route converged on the released database without taking up a net that the ECO left alone. A new detailed route on the released database finds no access to `u_frame_input0/beat0[22]`'s RESET_B (DRT-1231); the cause is a reset net whose two paths meet on that pin's met1 exactly at the edge between two of the router's workers (runs/eco_flag.rst). The ECO's routing session holds every net that it leaves alone, so the router never computes access for that pin again, and the base flow stays as released.
 
-Open, in signoff/pending: **the block is not signed off against all of the project's own targets.** The RC fit of the flow's global-route estimate against extraction fails after three attempts (169 of 200 paths within 5%). `signoff` does not judge it, and it concerns the flow's estimates, not the signed database. Every SRAM figure is an estimate, because the kit's SRAMs have typical-only models.
+Open, in signoff/pending: **the block is not signed off against all of the project's own targets.** The RC fit of the flow's global-route estimate against extraction fails after three attempts (169 of 200 paths within 5% on release 1.1, 179 on run r15b). `signoff` does not judge it, and it concerns the flow's estimates, not the signed database. On the main line, the `clk` skew of the designed tree misses its 0.5 ns target after three trees (0.803 ns at best), and the capture flip-flops of weight RAM 1 port 0 spread over more than the planned 0.2 ns. Every SRAM figure is an estimate, because the kit's SRAMs have typical-only models.
 
 The history of the runs that led here (release 1.0 on run `trial7`, release 1.1 on run `trial9`, clean rebuilds, the trials on the floorplan and the margins) is in runs/: runs/runs.rst is the table of runs, and each record there gives the tool lines, the diagnosis and the figures before and after.
 
@@ -80,7 +80,7 @@ This runs the function checks (`signoff run signoff/congaree_trg.toml --only loc
 | --- | --- |
 | `make signoff` | the flow to the routed database and its repair (`make eco`), `signoff run` in both modes at ss, tt and ff, then the project's own checks on the same database |
 | `make eco` | repair on the extracted routed database of the flow (results `eco`), with fill, reports and GDS |
-| `make views` | SPEF and a timing model per corner, each in a session of its own, LEF abstract, netlists with and without supply pins, SDC per mode with the port budgets resolved, and GDS, in build/views, each read back by the tool that uses it |
+| `make views` | SPEF and a timing model per corner, each in a session of its own, the model without the input drivers, LEF abstract, netlists with and without supply pins, SDC per mode with the port budgets resolved, and GDS, in build/views, each read back by the tool that uses it |
 | `make integration-figures` | the figures of the integration notes from the views, the final database and the sign-off report |
 | `make check-sram-clock` | SRAM clock pins against the flip-flops capturing their read data, at ss and ff |
 | `make scan-flush` | scan shift through every chain in Icarus |
@@ -88,6 +88,8 @@ This runs the function checks (`signoff run signoff/congaree_trg.toml --only loc
 | `make picture` | the small layout picture runs/routed.png from the final GDS (flow/layout_picture.py, KLayout's Python module) |
 | `make rc-fit` | per-layer RC for met1 to met4 fitted to this block's extraction, and the 200-path comparison at global route |
 | `make stage-margins` | setup WNS after placement, clock tree and global route against sign-off's |
+| `make route-check` | a fresh detailed route of the final database in a new session, which must end with 0 violations and leave every net's wire as it was |
+| `make clock-report`, `make clock-power`, `make clock-picture` | insertion, skew, cells and wire of the clock tree at ss, its power at tt with the workload's activity, and a picture of the tree over the floorplan |
 
 Each own check has a target ending in `-fails` that runs it on a bad input, where it must fail.
 
