@@ -140,11 +140,11 @@ Each of placement, clock tree and global route estimates setup slack before the 
      - Used by
    * - ``STAGE_MARGIN_PLACE``
      - placement (3_place)
-     - 0.30
+     - 0.15
      - ``make stage-margins``
    * - ``STAGE_MARGIN_CTS``
      - clock tree (4_cts)
-     - 0.60
+     - 0.45
      - repair after the tree (flow/post_cts.tcl), ``make stage-margins``
    * - ``STAGE_MARGIN_GRT``
      - global route (5_1_grt_repaired)
@@ -153,7 +153,9 @@ Each of placement, clock tree and global route estimates setup slack before the 
 
 ``make stage-margins`` (flow/stage_margins.py) times each stage's database at ss in an OpenSTA session of its own, with the functional constraints, the platform's RC values and the parasitics that the flow estimates at that stage: placement wires with ideal clocks after placement, placement wires with propagated clocks after the tree, and global-route wires after global route. The global-route database is the one repaired after antenna repair (``5_1_grt_repaired.odb``, written by flow/pre_detail_route.tcl). It compares the result less the stage's margin with the setup WNS of the sign-off report at ss_100C_1v60 and fails when a stage is optimistic or more than 0.25 ns pessimistic. It also fails when the sign-off report judged a database of another run.
 
-The margins were derived from run trial3 (sign-off +0.057 ns, margins 0.20, 0.45 and 0 ns): placement read +0.278 ns and the tree +0.576 ns, so placement needs a margin between 0.221 and 0.471 ns and the tree one of at least 0.52 ns. A tree margin is also the target of the tree's repair, so it moves the estimate it is judged by; 0.60 ns was taken. Run trial4 checked them:
+With the designed clock tree the margins were derived again from runs r15a and r15b (sign-off +0.157 and +0.195 ns, margins 0.30, 0.60 and 0.30 ns). Placement read +0.205 ns in both and the tree +0.560 and +0.495 ns, so placement needs a margin between 0.048 and 0.260 ns and the tree one between 0.403 and 0.550 ns. Placement now takes 0.15 ns and the tree 0.45 ns. Global routing stood 0.230 and 0.190 ns below sign-off and keeps 0.30 ns. The new margins have not yet been checked by a run to sign-off. Placement's margin stands in a section of flow/config.mk that no stage's stamp includes, because no stage reads it.
+
+Before the designed tree, the margins were derived from run trial3 (sign-off +0.057 ns, margins 0.20, 0.45 and 0 ns): placement read +0.278 ns and the tree +0.576 ns, so placement needs a margin between 0.221 and 0.471 ns and the tree one of at least 0.52 ns. A tree margin is also the target of the tree's repair, so it moves the estimate it is judged by; 0.60 ns was taken. Run trial4 checked them:
 
 .. list-table:: Check on run trial4 (sign-off setup WNS +0.020 ns)
    :header-rows: 1
@@ -235,13 +237,13 @@ Clock tree
 The tree of ``clk`` is placed by flow/clock_tree.tcl, the clock-tree stage's PRE_CTS_TCL, from the placed design. Its structure and sizes are given in the specification (Floorplan and clocking, and Main sizes and margins, Clock tree). The script works in this order.
 
 1. The SRAM clock pins are taken off ``clk``, and the SRAM pin buffers are placed (flow/sram_pin_buffers.tcl).
-2. The flip-flops on ``clk`` and the flip-flops behind each clock gate are split by the tap regions (four columns across the sinks by two rows across the band), and each part is halved by count along its longer side until it holds at most 120 flip-flops within a half-perimeter of 450 um. A gate keeps up to 7 flip-flops across a region boundary with its largest group.
+2. The flip-flops on ``clk`` and the flip-flops behind each clock gate are split by the tap regions (four columns across the sinks by two rows across the band), and each part is halved by count along its longer side until it holds at most 96 flip-flops within a half-perimeter of 300 um. A gate keeps up to 7 flip-flops across a region boundary with its largest group.
 3. Each group gets a driver at its centroid. A gated group takes the original gate for its first group and a clone for each further one, with the clone's ``GATE`` and ``SCE`` pins on the original's nets, and a free group takes a matching clock buffer. Each SRAM clock pin joins the free group of its region.
-4. Each group is cut into leaves of at most 24 flip-flops within 160 um, and every leaf gets a clock buffer at its centroid, sized by its count. Each SRAM clock pin gets a ``clkbuf_2`` of its own beside the pin.
-5. The driver inputs are split into four by count, three times, and every set of up to eight drivers gets a ``clkbuf_16`` tap at its centroid. Each node above stands at the centre of its four children's bounding box.
+4. Each group is cut into leaves of at most 24 flip-flops within 120 um, and every leaf gets a clock buffer at its centroid, sized by its estimated load of pins and wire. Each SRAM clock pin gets a ``clkbuf_2`` of its own beside the pin.
+5. The driver inputs are split into four by count, three times, and every set of up to eight drivers gets a tap at its centroid, sized by its load. Each node above stands at the centre of its four children's bounding box and is one buffer for each child, sized by the child inputs and the wire to the farthest of them (``CLOCK_SPLIT_LEVEL``, ``CLOCK_NODE_CELLS``).
 6. A ``clkbuf_16`` root beside the pin drives the top node in one stage.
 
-The tree builder then builds only the tree of ``reg_clk`` (``CTS_ARGS`` set by the script). flow/post_cts.tcl counts the cell levels from the pin to every sink of ``clk`` and stops the flow (FLW-0968) unless they are equal, reads the constraints again with propagated clocks and repairs timing. No non-default rule is applied at any level, because a fresh route of a routed database judges such a rule again and moved over a hundred clock nets of release 1.1.
+The tree builder then builds only the tree of ``reg_clk`` (``CTS_ARGS`` set by the script). flow/post_cts.tcl counts the cell levels from the pin to every sink of ``clk`` (flow/clock_levels.tcl, which leaves antenna diodes out) and stops the flow (FLW-0968) unless they are equal, reads the constraints again with propagated clocks and repairs timing. No non-default rule is applied at any level, because a fresh route of a routed database judges such a rule again and moved over a hundred clock nets of release 1.1.
 
 ``make clock-report`` gives insertion, skew, the spread of the mean insertion over the taps, the clock cells by master and the clock nets' half-perimeter wire at ss, on placement parasitics or a SPEF. ``make clock-power`` gives the power groups at tt with the workload's activity from a sign-off run's power check (``CLOCK_POWER_ACTIVITY``), on which the pins of new tree cells take the activity that timing propagates.
 
@@ -293,7 +295,7 @@ Run trial5 added ten stages on seven ports and run trial6 nine on six. LR table 
 Repair on the routed database
 -----------------------------
 
-``make signoff`` ends the flow with ``make eco`` (flow/eco.tcl) and signs off its database, results ``eco``. The stage extracts the routed database with the kit's maximum and minimum rules in a session of its own, reads the SPEF per corner and repairs only what extraction shows: design misses without margin, setup within 30 ps and hold within 20 ps. New and resized cells are legalized with every other cell locked, the nets on their pins lose their wires, and only those are routed again; with none, the stage does not route (FLW-0936). Every net with a load must have a driver (FLW-0946, flow/check_driven.tcl). The stage then places fill, writes the reports and the GDS. A stamp of its scripts and of the routed database lets a rerun skip it.
+``make signoff`` ends the flow with ``make eco`` (flow/eco.tcl) and signs off its database, results ``eco``. The stage extracts the routed database with the kit's maximum and minimum rules in a session of its own, reads the SPEF per corner and repairs only what extraction shows: design misses without margin, setup within 30 ps and hold within 20 ps. New and resized cells are legalized with every other cell locked, the nets on their pins lose their wires, and only those are routed again, together with every net that still breaks an antenna rule (FLW-0941), which then goes through the antenna rounds; with none, the stage does not route (FLW-0936). Every net with a load must have a driver (FLW-0946, flow/check_driven.tcl). The stage then places fill, writes the reports and the GDS. A stamp of its scripts and of the routed database lets a rerun skip it.
 
 A new detailed route computes every pin's access again, and on some databases it finds none for a pin that the flow's router had routed (DRT-1231), whether or not any edit is near it. On the release 1.1 database the pin is ``u_frame_input0/beat0[22]``'s RESET_B, where two paths of its reset net meet on the pin's met1 exactly at the edge between two of the router's first-pass workers, and the worker that holds the second path holds none of the pin's access points (runs/eco_flag.rst). The stage then takes up the wires of the pin's net and routes again, which on a reset net had not converged in any attempt (runs/closure.rst, The repair on the routed database in make signoff).
 

@@ -518,11 +518,8 @@ Both clocks enter at the middle of the south gap, ``clk`` at x = 733.5 um. The t
    * - root
      - one ``clkbuf_16``
      - beside the pin, driving the top node in one stage
-   * - distribution, upper two levels
+   * - distribution, three levels
      - one buffer for each of the four branches below, ``clkbuf_4`` to ``clkbuf_16`` by the branch's load, all on the parent's net
-     - at the centre of the children's bounding box
-   * - distribution, lowest level
-     - one buffer driving four taps, ``clkbuf_4`` to ``clkbuf_16`` by their load
      - at the centre of the children's bounding box
    * - tap
      - ``clkbuf_4`` to ``clkbuf_16`` by load, each driving up to eight group drivers
@@ -620,7 +617,7 @@ The figures below come from the netlist of the placed design, the kit's Liberty 
 
 The leaf size follows from the 150 ps limit on the clock-pin transition at tt. With that load per sink a ``clkbuf_4`` meets the limit up to 12 flip-flops, a ``clkbuf_8`` up to 21 and a ``clkbuf_16`` up to 34. A leaf therefore holds at most 24 flip-flops within 120 um. Its cell is chosen by the estimated load, 2.2 fF a flip-flop pin and 6.9 fF an SRAM clock pin plus 0.173 fF/um over the half-perimeter of the leaf (10 um a sink where that is longer): ``clkbuf_4`` up to 32 fF, ``clkbuf_8`` up to 57 fF and ``clkbuf_16`` above. A count alone left leaves of two to eight flip-flops spread over their wire on ``clkbuf_2`` and ``clkbuf_4``, which missed the slew limit on 97 pins in run r13a. Taps and distribution buffers take the same cells by the same limits, a distribution buffer by its branch's load: 5 fF for each buffer input below it and the wire to the farthest of them.
 
-The insertion delay is a sum of seven stages. At ss with the 5% late derate a ``clkbuf_16`` driving 450 um of clock wire takes about 0.40 ns, a node driving branches of 300 um about 0.44 ns, a ``sdlclkp_4`` driving eight leaves over 150 um 0.56 ns and a ``clkbuf_16`` leaf with 34 flip-flops 0.49 ns. The root drives about 1,130 um to the top node (about 0.53 ns), and the three distribution levels and the taps take 0.35 to 0.6 ns each when every branch has a buffer of its own. A single ``clkbuf_16`` driving all four branches of about 500 um has a 0.71 ns slew at its output at ss and takes 0.8 to 0.9 ns a stage (run r14a's tree stage), so the upper two levels, whose branches are longest, get one buffer a branch. At the lowest level the four taps lie close enough for one buffer, which saves 0.4 mW of clock power for 0.1 ns of skew (trees t and u of the designed-tree run record). The sum comes to about 3.5 ns for a free flip-flop and 3.8 ns for a gated one, within the target of 3.8 ns for the mean insertion at ss. Because every path passes the same cells, the skew comes only from the load and wire of each stage. The spread of those over the stages (about ±0.15 ns for each of the tap, driver and leaf stages) leaves the skew over all flip-flops above the 0.5 ns target, which is kept open.
+The insertion delay is a sum of seven stages. At ss with the 5% late derate a ``clkbuf_16`` driving 450 um of clock wire takes about 0.40 ns, a node driving branches of 300 um about 0.44 ns, a ``sdlclkp_4`` driving eight leaves over 150 um 0.56 ns and a ``clkbuf_16`` leaf with 34 flip-flops 0.49 ns. The root drives about 1,130 um to the top node (about 0.53 ns), and the three distribution levels and the taps take 0.35 to 0.6 ns each when every branch has a buffer of its own. A single ``clkbuf_16`` driving all four branches of about 500 um has a 0.71 ns slew at its output at ss and takes 0.8 to 0.9 ns a stage (run r14a's tree stage), so every level gets one buffer a branch. A single buffer at the lowest level, whose taps lie close together, saves 0.4 mW but leaves weight RAM 1 port 0 0.526 ns ahead of its capture flip-flops at ss, over the 0.5 ns limit, where one buffer a branch gives 0.445 ns (runs r15a and r15b). Run r15b's routed tree reached the flip-flops 3.036 ns after the pin at ss on average, with 0.803 ns of skew and 11.00 mW of clock network power at tt (sign-off's extraction; the power is an estimate, since it includes the SRAM clock pins). The sum comes to about 3.5 ns for a free flip-flop and 3.8 ns for a gated one, within the target of 3.8 ns for the mean insertion at ss. Because every path passes the same cells, the skew comes only from the load and wire of each stage. The spread of those over the stages (about ±0.15 ns for each of the tap, driver and leaf stages) leaves the skew over all flip-flops above the 0.5 ns target, which is kept open.
 
 The clock power at tt is estimated from the switched capacitance and the workload's gating. One pF switched in every cycle at 1.8 V and 79.5 MHz costs 0.26 mW. The free flip-flops, the SRAM clock pins and their leaves switch in every cycle (about 3.3 pF), as do the trunk, the distribution levels, the taps and the gate inputs. The gated flip-flops switch only when their gate is open, which over the workload is 32% of their cycles, weighted by flip-flop count (the segment finders' gates are open 92% of the time, the fitter's bias gates 0.2%), so their 19 pF counts as about 6.2 pF. With the cells' own internal power the estimate for the clock network comes to about 5.6 mW, against 14.53 mW for the tree of release 1.2, whose stock tree held 924 ``clkbuf_16`` and 646 clock inverters. The figure is a lower bound, since the estimate counts wire as Steiner trees. The power of the flip-flops' own clock pins (about 8.9 mW) is counted with the sequential cells. The clock-network target is 11.0 mW and the total 83.0 mW (sign-off's power check).
 
