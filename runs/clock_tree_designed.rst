@@ -236,4 +236,6 @@ Of the own checks, views (14 VIEW PASS), integration figures, floorplan, scan fl
 
 Tree t's clock network power in run r15b is 1.3 µW under the 11.0 mW goal, which leaves no margin for a new placement. The skew target of 0.5 ns is missed by every tree tried (q, u and t, best 0.803 ns at sign-off in run r15b). ``make route-check`` has not been run on either database.
 
+The repair of commit dac00df, which routes again every net still over an antenna rule, was tried on run r15b's routed database. It found the one net (FLW-0941), and its route then stopped with DRT-1231 on ``u_segment_finder/g_layer[1].g_segment[12].u_fsm/frames_left[3]``'s RESET_B, a pin that no edit touched. The route that followed began with 37,642 violations, as the route stage's first iteration did, so it was routing the whole block again, and the trial was stopped after two iterations.
+
 Run r16a (commit dac00df: frozen outline, tree t, new stage margins, antenna nets routed again in the repair) was started after these runs and has not finished. Its floorplan has release 1.1's die (2339.48 × 1799.60 um). On its global routes weight RAM 1 port 0 leads its capture flip-flops by 0.637 ns (0.116 ns on the earliest, read slack -0.131 ns before the repair that follows), so the trim gives it no stage, and tree t alone does not hold that port under 0.5 ns on the frozen outline. The spread of that port's capture flip-flops (0.52 ns) is the cause, and it stands in signoff/pending.
