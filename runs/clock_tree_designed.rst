@@ -234,7 +234,7 @@ Of the own checks, views (14 VIEW PASS), integration figures, floorplan, scan fl
 - ``make rc-fit`` failed in both runs (171 and 179 of 200 within 5%, worst -7.28% and -7.13%, mean 2.93% and 2.25%). The misses are still SRAM read paths and the candidate builder's ``nearest_index`` paths, on which the estimate is low by 5 to 7%.
 - ``make stage-margins`` failed in both runs. Placement read +0.205 ns and the tree +0.560 and +0.495 ns, so with margins of 0.30 and 0.60 ns placement stood 0.252 and 0.290 ns below sign-off and run r15b's tree 0.300 ns below it. Global routing stood within 0.230 ns. Commit dac00df takes 0.15 ns for placement and 0.45 ns for the tree, the middle of the ranges that hold both runs.
 
-Tree t's clock network power in run r15b is 1.3 µW under the 11.0 mW goal, which leaves no margin for a new placement. The skew target of 0.5 ns is missed by every tree tried (q, u and t, best 0.803 ns at sign-off in run r15b). ``make route-check`` has not been run on either database.
+Tree t's clock network power in run r15b is 1.3 µW under the 11.0 mW goal, which leaves no margin for a new placement. The skew target of 0.5 ns is missed by every tree tried (q, u and t, best 0.803 ns at sign-off in run r15b). ``make route-check`` on run r15a's final database stopped with DRT-1231 on ``u_segment_finder/g_layer[3].g_segment[0].u_fsm/frames_left[0]``'s RESET_B before the router wrote any wire back (runs/route_check_r15a.txt), so the ECO readiness of review finding P5 is not met. It was not run on run r15b's database.
 
 The repair of commit dac00df, which routes again every net still over an antenna rule, was tried on run r15b's routed database. It found the one net (FLW-0941), and its route then stopped with DRT-1231 on ``u_segment_finder/g_layer[1].g_segment[12].u_fsm/frames_left[3]``'s RESET_B, a pin that no edit touched. The route that followed began with 37,642 violations, as the route stage's first iteration did, so it was routing the whole block again, and the trial was stopped after two iterations.
 

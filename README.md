@@ -62,7 +62,7 @@ Figures come from `signoff run signoff/congaree_trg_eco.toml --record` on the EC
 
 Closed with release 1.2: the saturation flag, as an ECO whose route converged on the released database without taking up a net that the ECO left alone. A new detailed route on the released database finds no access to `u_frame_input0/beat0[22]`'s RESET_B (DRT-1231); the cause is a reset net whose two paths meet on that pin's met1 exactly at the edge between two of the router's workers (runs/eco_flag.rst). The ECO's routing session holds every net that it leaves alone, so the router never computes access for that pin again, and the base flow stays as released.
 
-Open, in signoff/pending: **the block is not signed off against all of the project's own targets.** The RC fit of the flow's global-route estimate against extraction fails after three attempts (169 of 200 paths within 5% on release 1.1, 179 on run r15b). `signoff` does not judge it, and it concerns the flow's estimates, not the signed database. On the main line, the `clk` skew of the designed tree misses its 0.5 ns target after three trees (0.803 ns at best), and the capture flip-flops of weight RAM 1 port 0 spread over more than the planned 0.2 ns. Every SRAM figure is an estimate, because the kit's SRAMs have typical-only models.
+Open, in signoff/pending: **the block is not signed off against all of the project's own targets.** The RC fit of the flow's global-route estimate against extraction fails after three attempts (169 of 200 paths within 5% on release 1.1, 179 on run r15b). `signoff` does not judge it, and it concerns the flow's estimates, not the signed database. On the main line, the `clk` skew of the designed tree misses its 0.5 ns target after three trees (0.803 ns at best), the capture flip-flops of weight RAM 1 port 0 spread over more than the planned 0.2 ns, and a fresh detailed route of run r15a's final database stops with DRT-1231 on a reset pin (`make route-check`), so that database is not ready for an ECO. Every SRAM figure is an estimate, because the kit's SRAMs have typical-only models.
 
 The history of the runs that led here (release 1.0 on run `trial7`, release 1.1 on run `trial9`, clean rebuilds, the trials on the floorplan and the margins) is in runs/: runs/runs.rst is the table of runs, and each record there gives the tool lines, the diagnosis and the figures before and after.
 
