@@ -105,7 +105,9 @@ eco: route
 
 # hand-off views of the final database: SPEF and a timing model for each corner, each in a session
 # of its own, the model from the constraints without their input drivers; then the SDC of each
-# mode, the abstract, netlists and GDS; then every view is read back by the tool that uses it
+# mode, the abstract, netlists and GDS; then every view is read back by the tool that uses it.
+# SIGNOFF_MODE selects each mode's constraints as sign-off reads them: func.sdc holds test_mode
+# and scan_en at 0 only under it, and leaves them free for the flow's repair otherwise.
 VIEW_DIR := build/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_ODB ?= $(SIGNOFF_RESULTS)/6_final.odb
@@ -120,7 +122,7 @@ views:
 	for view in $(foreach corner,$(VIEW_CORNERS),model/func/$(corner) constraints/func/$(corner)) \
 	    constraints/shift/tt_025C_1v80; do \
 	  part=$${view%%/*}; mode=$${view#*/}; mode=$${mode%/*}; corner=$${view##*/}; \
-	  VIEW_PART=$$part VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_SDC=constraints/$$mode.sdc VIEW_DIR=$(VIEW_DIR) \
+	  SIGNOFF_MODE=$$mode VIEW_PART=$$part VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_SDC=constraints/$$mode.sdc VIEW_DIR=$(VIEW_DIR) \
 	    VIEW_ODB=$(VIEW_ODB) PLATFORM_DIR=$(FLOW_BUILD)/platform/sky130hd \
 	    openroad -exit -no_splash -threads $(VIEW_THREADS) flow/write_views.tcl > $(VIEW_DIR)/$${part}_$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEW_DIR)/$${part}_$${mode}_$$corner.log; exit 1; }; \
@@ -152,6 +154,24 @@ integration-figures-fails:
 	  | tee build/integration/bad.log
 	grep -q "^INTEGRATION FIGURES FAIL: pin hit0_valid is not on an edge" build/integration/bad.log
 
+# the functional views must hold test_mode and scan_en at 0; a model and constraints written at tt
+# without SIGNOFF_MODE, with both ports free, must fail
+.PHONY: views-mode views-mode-fails
+views-mode:
+	python3 flow/views_mode.py --views $(VIEW_DIR)
+
+views-mode-fails:
+	rm -rf build/views_mode_fails && mkdir -p build/views_mode_fails
+	for part in model constraints; do \
+	  env -u SIGNOFF_MODE VIEW_PART=$$part VIEW_CORNER=tt_025C_1v80 VIEW_MODE=func VIEW_SDC=constraints/func.sdc \
+	    VIEW_DIR=build/views_mode_fails VIEW_ODB=$(VIEW_ODB) PLATFORM_DIR=$(FLOW_BUILD)/platform/sky130hd \
+	    openroad -exit -no_splash -threads $(VIEW_THREADS) flow/write_views.tcl > build/views_mode_fails/$$part.log 2>&1 \
+	    || { tail -20 build/views_mode_fails/$$part.log; exit 1; }; \
+	done
+	! python3 flow/views_mode.py --views build/views_mode_fails --corners tt_025C_1v80 | tee build/views_mode_fails/check.txt
+	grep -q "^VIEWS MODE FAIL: congaree_trg_tt_025C_1v80.lib: output track_word has arcs from" build/views_mode_fails/check.txt
+	grep -q "^VIEWS MODE FAIL: congaree_trg_func_tt_025C_1v80.sdc: scan_en is not held at 0" build/views_mode_fails/check.txt
+
 # the timing model's session must stop on constraints that have no set_driving_cell to leave out
 .PHONY: views-model-fails
 views-model-fails:
@@ -175,7 +195,7 @@ views-fails:
 SRAM_CLOCK_ODB ?= $(SIGNOFF_RESULTS)/6_final.odb
 check-sram-clock:
 	status=0; for corner in slow fast; do \
-	  SRAM_CLOCK_ODB=$(abspath $(SRAM_CLOCK_ODB)) SRAM_CLOCK_CORNER=$$corner \
+	  SIGNOFF_MODE=func SRAM_CLOCK_ODB=$(abspath $(SRAM_CLOCK_ODB)) SRAM_CLOCK_CORNER=$$corner \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sram_clock_check.tcl RUN_LOG_NAME_STEM=sram_clock_$$corner \
 	    || status=1; \
 	done; exit $$status
@@ -240,6 +260,13 @@ stage-margins-fails:
 	! python3 flow/stage_margins.py --results $(FLOW_RESULTS) --report tests/cases/stage_signoff_report.json \
 	  --out build/stage_margins/bad_report
 
+# feed points of sign-off's static IR drop analysis at the met5 strap ends, from the floorplan's
+# grid (flow/power_sources.py); the sign-off configuration includes the file
+.PHONY: power-sources
+power-sources:
+	openroad -python -exit -no_splash flow/power_sources.py --odb $(FLOW_RESULTS)/2_floorplan.odb \
+	  --out signoff/congaree_trg_sources.toml
+
 # small picture of the final layout for the README and the run records (flow/layout_picture.py)
 .PHONY: picture
 picture:
@@ -254,7 +281,7 @@ signoff: eco
 	status=0; \
 	mkdir -p build/signoff; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
-	for check in clock-levels clock-levels-fails views views-model-fails integration-figures integration-figures-fails check-sram-clock check-floorplan scan-flush four-state four-state-fails four-state-netlist-fails check-driven-fails rc-fit rc-fit-fails stage-margins stage-margins-fails; do \
+	for check in clock-levels clock-levels-fails views views-mode views-mode-fails views-model-fails integration-figures integration-figures-fails check-sram-clock check-floorplan scan-flush four-state four-state-fails four-state-netlist-fails check-driven-fails rc-fit rc-fit-fails stage-margins stage-margins-fails; do \
 	  $(MAKE) --no-print-directory $$check SCAN_ODB=$(SIGNOFF_RESULTS)/6_final.odb PLACED_ODB=$(SIGNOFF_RESULTS)/6_final.odb CLOCK_LEVELS_ODB=$(SIGNOFF_RESULTS)/6_final.odb \
 	    || { echo "FAILED: $$check"; status=1; }; \
 	done; \
@@ -347,7 +374,7 @@ check-driven-fails:
 CLOCK_REPORT_ODB ?= $(FLOW_RESULTS)/4_cts.odb
 .PHONY: clock-report clock-power
 clock-report:
-	CLOCK_REPORT_ODB=$(abspath $(CLOCK_REPORT_ODB)) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl \
+	SIGNOFF_MODE=func CLOCK_REPORT_ODB=$(abspath $(CLOCK_REPORT_ODB)) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl \
 	  RUN_LOG_NAME_STEM=clock_report | grep "^clock_report\|ERROR"
 
 # power at tt with the workload's activity from a sign-off run's power check, on placement
@@ -355,7 +382,7 @@ clock-report:
 CLOCK_POWER_ODB ?= $(FLOW_RESULTS)/4_cts.odb
 CLOCK_POWER_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
 clock-power:
-	CLOCK_POWER_ODB=$(abspath $(CLOCK_POWER_ODB)) CLOCK_POWER_ACTIVITY=$(abspath $(CLOCK_POWER_ACTIVITY)) \
+	SIGNOFF_MODE=func CLOCK_POWER_ODB=$(abspath $(CLOCK_POWER_ODB)) CLOCK_POWER_ACTIVITY=$(abspath $(CLOCK_POWER_ACTIVITY)) \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_power.tcl RUN_LOG_NAME_STEM=clock_power CORNERS= \
 	  | grep "^clock_power\|^Group\|^Sequential\|^Combinational\|^Clock\|^Macro\|^Total\|ERROR"
 

@@ -261,7 +261,7 @@ def port_slack(corner, options):
     platform = options.platform
     liberty = [str(need(platform / "lib" / f"sky130_fd_sc_hd__{corner}.lib"))]
     liberty += sorted(str(path) for path in (platform / "sram").glob("*.lib"))
-    env = dict(os.environ, PORT_LIBERTY=" ".join(liberty), PORT_ODB=str(need(options.odb)),
+    env = dict(os.environ, SIGNOFF_MODE="func", PORT_LIBERTY=" ".join(liberty), PORT_ODB=str(need(options.odb)),
                PORT_SDC=str(need(options.sdc)), PORT_SPEF=str(need(options.views / f"congaree_trg_{corner}.spef")))
     log = options.out.with_name(options.out.stem + f"_{corner}.log")
     try:

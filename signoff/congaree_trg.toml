@@ -1,4 +1,4 @@
-include = "signoff/congaree_trg.limits.toml"
+include = ["signoff/congaree_trg.limits.toml", "signoff/congaree_trg_sources.toml"]
 patience = 4
 design = "design.json"
 
