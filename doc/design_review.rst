@@ -77,7 +77,7 @@ The table gives each failing case with its severity, its fix and the testbench r
    * - S1
      - A track whose SL0 segment emits before the outer layers was never fitted, because a candidate was tried only on a new SL0 segment.
      - serious
-     - SL0 segments stay pending seeds while active and are tried at every accepted tick. A candidate is complete with four outer layers, or with three when the seed or a contributor is expiring.
+     - SL0 segments stay pending seeds while active, so a pending seed is considered again at later accepted ticks until it is started. A candidate is complete with four outer layers, or with three when the seed or a contributor is expiring.
      - run ``experts`` (SL0 first, outer layers two to six frames later)
    * - S2
      - One missing valid beat in continuous traffic shifted the framing for good, with no error counted.

@@ -175,7 +175,7 @@ Clocks, resets and modes
    * - ``clk``
      - 12.578 ns (79.5 MHz) in ``func``, 40 ns in ``shift``
    * - ``reg_clk``
-     - 50 ns (20 MHz) in ``func``, asynchronous to ``clk``, 40 ns in ``shift``
+     - 50 ns (20 MHz) or any longer period in ``func``, asynchronous to ``clk``, may stop between accesses, 40 ns in ``shift``
    * - ``rst_n``
      - active low, asserted asynchronously and released to the core at the second rising ``clk`` edge after it rises
    * - ``reg_rst_n``
@@ -329,7 +329,7 @@ The worst input path at ss runs from ``hit3_valid`` to the frame tick register i
 Loading the tables and weights
 ------------------------------
 
-The table and weight macros are not reset and have no defined contents after power-up. They can be written only while the slice is disabled and idle. Every register access takes ten to eleven ``reg_clk`` cycles, so a full load of 2,304 words takes about 1.2 ms at 20 MHz.
+The table and weight macros are not reset and have no defined contents after power-up. They can be written only while the slice is disabled and idle. An access takes ten to eleven ``reg_clk`` cycles from the edge that first samples ``reg_req`` high to the edge at which ``reg_ack`` falls, and a master that raises each request in the cycle after it sees ``reg_ack`` low completes an access every twelve to thirteen cycles. A full load of 2,304 words therefore takes about 1.4 ms at 20 MHz.
 
 1. Start both clocks, assert ``rst_n`` and ``reg_rst_n``, and release them. CONTROL is then 0 and STATUS reads 0x1.
 2. Write ALT_SELECT0 to ALT_SELECT4, the five LR tables (0x1000 + 0x100·k + w, w = 0 to 255) and both weight macros (0x2000 + w and 0x2200 + w, w = 0 to 511).

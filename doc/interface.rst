@@ -119,7 +119,7 @@ Budgets count from the mean clock arrival at the registers. Every input is drive
 Hit streams
 -----------
 
-Each stream carries one beat per ``clk`` cycle while its valid is high. Valid has no backpressure. The bit map, the framing rule and the frame tick are given in the specification (Frames). In short, the front end sends frames of four beats back to back on all five streams in the same cycles. After ``rst_n`` it must hold every valid low for at least four ``clk`` cycles after the core has left reset, which happens at the second rising ``clk`` edge after ``rst_n`` is released. A gap of one to three cycles discards only the frames whose beats it removes. A gap of four or more cycles realigns the stream at its next valid beat.
+Each stream carries one beat per ``clk`` cycle while its valid is high. Valid has no backpressure. The bit map, the framing rule and the frame tick are given in the specification (Frames). In short, the front end sends frames of four beats back to back on all five streams in the same cycles. After ``rst_n`` it must hold every valid low for at least four ``clk`` cycles after the core has left reset, which happens at the second rising ``clk`` edge after ``rst_n`` is released. A gap of one to three cycles discards only the frames whose beats it removes. A gap of four or more cycles realigns the stream at its next valid beat. A frame must start a multiple of four cycles after the previous frame start, unless valid has been low for at least four cycles before it. A frame that starts elsewhere misframes the stream until such a gap, and only the first misframed frame is counted in MISALIGNED.
 
 Track word
 ----------
@@ -136,7 +136,7 @@ The bus is a four-phase handshake on ``reg_clk``. All inputs are sampled on the 
 3. The master drops ``reg_req``.
 4. The slave drops ``reg_ack``. The master may raise ``reg_req`` for the next access in the cycle after it sees ``reg_ack`` low.
 
-``reg_rdata`` is loaded at the edge at which ``reg_ack`` rises and holds until the next acknowledge. It is the word read for a read and 0 for a write. ``reg_rst_n`` clears ``reg_ack`` and ``reg_rdata``. An access takes ten to eleven ``reg_clk`` cycles from request to acknowledge low, most of it in the two synchronizers. Addresses are word addresses.
+``reg_rdata`` is loaded at the edge at which ``reg_ack`` rises and holds until the next acknowledge. It is the word read for a read and 0 for a write. ``reg_rst_n`` clears ``reg_ack`` and ``reg_rdata``. An access takes ten to eleven ``reg_clk`` cycles from the edge that first samples ``reg_req`` high to the edge at which ``reg_ack`` falls, so a master that raises each request in the cycle after it sees ``reg_ack`` low completes an access every twelve to thirteen cycles. Most of the access time is spent in the two synchronizers. Addresses are word addresses.
 
 Register map
 ------------
@@ -190,12 +190,12 @@ The reset values are those after ``rst_n``. ``reg_rst_n`` leaves every register 
      - UNSEEDED
      - read/write
      - 0
-     - pending seeds lost unfitted
+     - pending seeds lost unfitted, not those cleared by a disable
    * - 0x000D
      - DROPPED_CANDIDATES
      - read/write
      - 0
-     - complete candidates that met a busy fitter
+     - accepted ticks at which a complete candidate met the busy fitter
    * - 0x1000 + 0x100·k + w
      - LR_TABLE k
      - read/write
@@ -241,7 +241,7 @@ Accesses that meet
    * - request pending when ``rst_n`` is asserted
      - not served until the core leaves reset, then served once
    * - access in progress when ``rst_n`` is asserted
-     - completes and is acknowledged, but a write to a core register may be lost to the reset
+     - completes and is acknowledged, but a write to a core register may be lost to the reset, and a read returns either the value before the reset or the value in reset
    * - ``reg_rst_n`` asserted during an access
      - the access is carried out whole or not at all, and no acknowledge is left standing
    * - request in the first cycle after either reset
@@ -251,7 +251,7 @@ Accesses that meet
    * - more than four new segments in one super layer
      - the fifth and later keep code 0 and are counted in DROPPED_LOOKUPS
    * - several pending seeds
-     - one is considered per accepted tick, first priority before second and the lower index first
+     - one is considered per accepted tick, first priority before second and the lower index first, and a complete candidate of a seed that is not considered is not started
    * - complete candidate while the fitter is busy
      - counted in DROPPED_CANDIDATES, and the seed stays pending
    * - ``scan_en`` high

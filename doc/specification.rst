@@ -18,7 +18,7 @@ Clocks, resets and modes
      - 12.578 ns (79.5 MHz)
      - everything except the bus side of the register port, all seven SRAMs
    * - ``reg_clk``
-     - 50 ns (20 MHz), asynchronous to ``clk``
+     - 50 ns (20 MHz), asynchronous to ``clk``. ``reg_clk`` may run at any period of 50 ns or more and may stop between accesses.
      - bus side of the register port
 
 Both clocks must run while their resets are asserted. Each domain has an active-low reset. ``rst_n`` resets the core through a ``reset_sync``, which asserts asynchronously and releases after two ``clk`` edges. ``reg_rst_n`` resets the bus side through its own ``reset_sync`` on ``reg_clk``. The core side of the register handshake belongs to ``reg_rst_n``, which reaches it through a two-flop synchronizer on ``clk`` and clears it synchronously, so an access is either carried out whole or not at all. ``reg_rst_n`` must be held low for at least two ``reg_clk`` periods. With ``test_mode`` high every synchronizer in a reset path is bypassed, and the tester drives the resets directly.
@@ -197,11 +197,11 @@ The addresses of the first and second new segments are latched by ports 0 and 1 
 Candidate builder
 -----------------
 
-An SL0 segment that emits becomes a pending seed. It stays pending while it is active and until it is fitted. Drift spreads the segments of one track over about ten frames, so a seed is tried again at every accepted tick until its track is complete. A pending seed that becomes inactive without being fitted is counted as an unseeded segment.
+An SL0 segment that emits becomes a pending seed. It stays pending while it is active and until it is fitted. Drift spreads the segments of one track over about ten frames, so a pending seed is considered again at later accepted ticks until it is started. A pending seed that becomes inactive without being fitted is counted as an unseeded segment, unless a disable clears it.
 
 At every accepted tick one seed is considered. It is the pending (or new) first-priority SL0 segment with the lowest index or, if there is none, the pending second-priority SL0 segment with the lowest index. The other pending seeds wait for later ticks. In each of SL1 to SL4 the active segment nearest the seed in index contributes, and ties go to the lower index. A layer with no active segment does not contribute.
 
-The candidate is complete when all four outer layers contribute, or when three contribute and the seed or one of the contributing segments is expiring. A complete candidate is started when the fitter is free. A complete candidate that meets a busy fitter is counted as a dropped candidate and stays pending. The seed of a started candidate is no longer pending.
+The candidate is complete when all four outer layers contribute, or when three contribute and the seed or one of the contributing segments is expiring. A complete candidate is started when the fitter is free. A complete candidate that meets a busy fitter is counted as a dropped candidate, and its seed stays pending. The seed of a started candidate is no longer pending.
 
 Expert 0 is used when all four outer layers contribute, and expert k when only SLk is missing.
 
@@ -379,9 +379,9 @@ The six counters are 16 bits wide and saturate at 65535. Each can be written to 
    * - dropped lookups
      - new segments beyond the fourth of a super layer in one frame (several per frame)
    * - unseeded segments
-     - pending seeds that became inactive unfitted
+     - pending seeds that became inactive unfitted, but pending seeds cleared by a disable are not counted
    * - dropped candidates
-     - complete candidates that met a busy fitter
+     - every accepted tick at which a complete candidate meets the busy fitter
 
 Memories
 --------

@@ -49,7 +49,7 @@ Testbench runs
      - random
      - dense random traffic on every segment of every super layer, checked word by word and counter by counter
 
-Every register access is also held to the handshake: ``reg_ack`` and ``reg_rdata`` are checked at every ``reg_clk`` edge, and an access takes ten to eleven ``reg_clk`` cycles from request to acknowledge low.
+Every register access is also held to the handshake. ``reg_ack`` and ``reg_rdata`` are checked at every ``reg_clk`` edge, and an access must take ten to eleven ``reg_clk`` cycles from the edge that first samples ``reg_req`` high to the edge at which ``reg_ack`` falls.
 
 Results
 -------
