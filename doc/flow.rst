@@ -302,7 +302,7 @@ A new detailed route computes every pin's access again, and on some databases it
 Functional ECO
 --------------
 
-Release 1.2 was made as an ECO on release 1.1's routed database, and its flow is kept at commit cf4c062 (``make eco-flag`` there). The main line has since taken the change into rtl/, tb/ and model/ and builds the whole block again, so the ECO's scripts are no longer part of it. At that commit the RTL, model and testbench changes are patches in eco/, applied to a copy by ``make eco-source``, so ``make`` still rebuilds the released database. The patched RTL goes through the flow's own synthesis (``make eco-synth``), flow/eco_cone.py finds the registers that it adds and their fan-in cones, and flow/eco_flag.tcl copies the cones into the routed database. Each register output that feeds a cone gets a buffer beside it, so a released net gains one short branch and one input. New cells take free sites that no met1 wire of another net crosses, nearest their targets, so that their pins can be reached without moving any released wire.
+Release 1.2 was made as an ECO on release 1.1's routed database, and its flow runs at commit cf4c062 (``make eco-flag`` there). The main line has since taken the change into rtl/, tb/ and model/ and builds the whole block again, so the ECO's scripts are no longer part of its flow. They are kept in eco/ as they were at that commit, and neither the build nor CI reads them. At that commit the RTL, model and testbench changes are patches in eco/, applied to a copy by ``make eco-source``, so ``make`` still rebuilds the released database. The patched RTL goes through the flow's own synthesis (``make eco-synth``), flow/eco_cone.py finds the registers that it adds and their fan-in cones, and flow/eco_flag.tcl copies the cones into the routed database. Each register output that feeds a cone gets a buffer beside it, so a released net gains one short branch and one input. New cells take free sites that no met1 wire of another net crosses, nearest their targets, so that their pins can be reached without moving any released wire.
 
 The routing runs in a session of its own on the DEF of the edited database (flow/eco_route.tcl), because a session on the database crashed in the router's write-back of access points. flow/eco_route.py turns the DEF routing of every net that the ECO leaves alone into special wiring, which the router keeps as it is and computes no pin access for, so DRT-1231 and the clock nets' spacing rule, which a fresh load of a routed database judges again, do not arise. A net that gains pins stands as the block pin of a branch net, and the routed branch is appended to its wire in the database. New nets and nets that lost a pin are routed whole. A gate that the new wiring leaves over an antenna ratio gets a diode on a free site under its own net's met1, joined to it right above. The stage then places fill, writes the GDS, and flow/eco_record.py lists the cells and nets changed against the released database.
 

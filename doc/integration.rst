@@ -8,7 +8,7 @@ The figures below are those of release 1.2: the database of run ``trial9`` (rele
 Hand-off views
 --------------
 
-``make views`` builds the views below from the final routed database into build/views. Each corner's parasitics and timing model are written in an OpenROAD session of their own, because a session that holds several corners gives the fast model the slow corner's clock-to-output delays. The timing model leaves out the input drivers and the clock source latency, which the parent sets: it is written from a copy of the mode's constraints without their ``set_driving_cell`` commands, because OpenSTA's ``set_drive 0`` leaves a driving cell in place (the models of release 1.2, written that way, carried the ``buf_4`` driver's delay in every input arc). The SDC files are written after the constraints have been read on the built tree, so the port budgets, which count from the mean clock arrival, appear there with their reference pins.
+``make views`` builds the views below from the final routed database into build/views. Each corner's parasitics and timing model are written in an OpenROAD session of their own, because a session that holds several corners gives the fast model the slow corner's clock-to-output delays. The timing model leaves out the input drivers and the clock source latency, which the parent sets: it is written from a copy of the mode's constraints without their ``set_driving_cell`` commands, because OpenSTA's ``set_drive 0`` leaves a driving cell in place (the models of release 1.2, written that way, carried the ``buf_4`` driver's delay in every input arc). The SDC files are written after the constraints have been read on the built tree, so the port budgets, which count from the mean clock arrival, appear there with their reference pins. The functional models and SDC hold ``test_mode`` and ``scan_en`` at 0, exactly as sign-off times ``func``, so ``rst_n`` reaches only the reset synchronizer in them. ``make views-mode`` fails a functional view in which either port is free.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +20,7 @@ Hand-off views
    * - LEF
      - abstract with the outline, the signal pins, the VDD and VSS pins on met4 and met5, and obstructions over the whole outline on every layer from the wells to met5
    * - Liberty
-     - timing model in the ``func`` mode, one per corner: ss, 1.60 V, 100 C (slow), tt, 1.80 V, 25 C (typical) and ff, 1.95 V, -40 C (fast), with the clock insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin
+     - timing model in the ``func`` mode (``test_mode`` and ``scan_en`` at 0), one per corner: ss, 1.60 V, 100 C (slow), tt, 1.80 V, 25 C (typical) and ff, 1.95 V, -40 C (fast), with the clock insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin
    * - netlist
      - Verilog of the routed block, with the scan chains stitched, with and without supply pins
    * - SPEF

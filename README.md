@@ -80,7 +80,8 @@ This runs the function checks (`signoff run signoff/congaree_trg.toml --only loc
 | --- | --- |
 | `make signoff` | the flow to the routed database and its repair (`make eco`), `signoff run` in both modes at ss, tt and ff, then the project's own checks on the same database |
 | `make eco` | repair on the extracted routed database of the flow (results `eco`), with fill, reports and GDS |
-| `make views` | SPEF and a timing model per corner, each in a session of its own, the model without the input drivers, LEF abstract, netlists with and without supply pins, SDC per mode with the port budgets resolved, and GDS, in build/views, each read back by the tool that uses it |
+| `make views` | SPEF and a timing model per corner, each in a session of its own, the model without the input drivers, LEF abstract, netlists with and without supply pins, SDC per mode with the port budgets resolved, and GDS, in build/views, each mode's views with its constraints as sign-off reads them, each view read back by the tool that uses it |
+| `make views-mode` | the functional models and SDC hold `test_mode` and `scan_en` at 0 (flow/views_mode.py) |
 | `make integration-figures` | the figures of the integration notes from the views, the final database and the sign-off report |
 | `make check-sram-clock` | SRAM clock pins against the flip-flops capturing their read data, at ss and ff |
 | `make scan-flush` | scan shift through every chain in Icarus |
@@ -89,6 +90,7 @@ This runs the function checks (`signoff run signoff/congaree_trg.toml --only loc
 | `make rc-fit` | per-layer RC for met1 to met4 fitted to this block's extraction, and the 200-path comparison at global route |
 | `make stage-margins` | setup WNS after placement, clock tree and global route against sign-off's |
 | `make route-check` | a fresh detailed route of the final database in a new session, which must end with 0 violations and leave every net's wire as it was |
+| `make power-sources` | the feed points of sign-off's static IR drop analysis, the west and east met5 strap ends of each rail, written to signoff/congaree_trg_sources.toml from the floorplan's grid (a generated file) |
 | `make clock-report`, `make clock-power`, `make clock-picture` | insertion, skew, cells and wire of the clock tree at ss, its power at tt with the workload's activity, and a picture of the tree over the floorplan |
 
 Each own check has a target ending in `-fails` that runs it on a bad input, where it must fail.
@@ -102,6 +104,7 @@ Each own check has a target ending in `-fails` that runs it on a bad input, wher
 | model/ | reference model and the generator of tests/cases/ |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/ | technology set-up generator, floorplan, grid, scan, clock tree, routing, repair, view, integration and correlation scripts |
-| signoff/ | sign-off configuration, locked limits, open items |
+| signoff/ | sign-off configuration, locked limits, feed points of the IR drop analysis, open items |
+| eco/ | release 1.2's ECO (patches, scripts, targets and sign-off configuration), which runs at commit cf4c062 and which neither the build nor CI reads |
 | doc/ | specification, interface, integration notes, design review, verification, flow reference |
 | runs/ | run table, run records, layout pictures, sign-off figures (signoff.csv), excerpts of the final run's reports |
