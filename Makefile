@@ -169,8 +169,11 @@ views-mode-fails:
 	    || { tail -20 build/views_mode_fails/$$part.log; exit 1; }; \
 	done
 	! python3 flow/views_mode.py --views build/views_mode_fails --corners tt_025C_1v80 | tee build/views_mode_fails/check.txt
-	grep -q "^VIEWS MODE FAIL: congaree_trg_tt_025C_1v80.lib: output track_word has arcs from" build/views_mode_fails/check.txt
-	grep -q "^VIEWS MODE FAIL: congaree_trg_func_tt_025C_1v80.sdc: scan_en is not held at 0" build/views_mode_fails/check.txt
+	for port in test_mode scan_en; do \
+	  grep -q "^VIEWS MODE FAIL: congaree_trg_tt_025C_1v80.lib: input $$port has [0-9]* timing arcs" build/views_mode_fails/check.txt && \
+	  grep -q "^VIEWS MODE FAIL: congaree_trg_func_tt_025C_1v80.sdc: $$port is not held at 0" build/views_mode_fails/check.txt \
+	  || exit 1; \
+	done
 
 # the timing model's session must stop on constraints that have no set_driving_cell to leave out
 .PHONY: views-model-fails

@@ -7,9 +7,9 @@ from pathlib import Path
 CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 HELD_PORTS = ["test_mode", "scan_en"]
 
-# In the functional mode test_mode and scan_en are held at 0, so the reset port reaches only the
-# reset synchronizer. A model written with either port free has arcs from them, or from rst_n
-# through the synchronizer's test leg, to the outputs.
+# In the functional mode test_mode and scan_en are held at 0, so the model has no arc on either
+# and no output arc from them or from rst_n, and the SDC holds both by case analysis. Written with
+# both free, the tt model had a setup and a hold arc on each.
 FREE_SOURCES = ["rst_n", *HELD_PORTS]
 
 
