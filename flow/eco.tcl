@@ -187,8 +187,26 @@ for {set attempt 0} {$route_needed && [route_eco]} {incr attempt} {
   unroute $nets
   global_route -end_incremental
 }
+# repair_antennas places its diodes without the conb_1 padding. In run r17a the final placement
+# check failed on one padding (DPL-0033) after two rounds had added 77 diodes, so each round's
+# diodes are legalized with every other cell locked before they are routed.
 for {set round 0} {$route_needed && $round < 3 && [check_antennas]} {incr round} {
+  set existing {}
+  foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+  }
   repair_antennas
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $existing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   if {[route_eco]} {
     utl::error FLW 951 "detailed route stopped after antenna repair, see $route_log"
   }

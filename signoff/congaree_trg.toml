@@ -2,11 +2,15 @@ include = ["signoff/congaree_trg.limits.toml", "signoff/congaree_trg_sources.tom
 patience = 4
 design = "design.json"
 
-# the flow's final database: the routed database after its last repair (make eco), with fill and GDS
+# The flow's final database is the routed database after its last repair (make eco), with fill
+# and GDS. -D results=base judges the route stage's own final database (make final) instead.
+[vars]
+results = "eco"
+
 [files]
 synth = "build/flow/results/sky130hd/congaree_trg/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/congaree_trg/eco/6_final.odb"
-gds = "build/flow/results/sky130hd/congaree_trg/eco/6_final.gds"
+odb = "build/flow/results/sky130hd/congaree_trg/$results/6_final.odb"
+gds = "build/flow/results/sky130hd/congaree_trg/$results/6_final.gds"
 
 [[mode]]
 name = "func"
