@@ -141,9 +141,10 @@ switch $::env(VIEW_KIND) {
         }
       }
 
-      # every other port timed against some clock
+      # every other port timed against some clock, except test_mode and scan_en, which the
+      # functional mode holds at 0 (make views-mode fails a model with arcs on them)
       foreach name $inputs {
-        if {$name in {clk reg_clk VDD VSS}} {
+        if {$name in {clk reg_clk VDD VSS test_mode scan_en}} {
           continue
         }
         if {![has_arc clk $name setup] && ![has_arc reg_clk $name setup]} {
