@@ -3,7 +3,7 @@ Congaree-TRG integration notes
 
 ``congaree_trg`` is a flat hard block of 2,339.48 × 1,799.60 um on sky130hd with seven SRAM macros inside. It is placed in the trigger ASIC four times, once per slice. Its function, ports and registers are given in the Congaree-TRG specification and the Congaree-TRG interface manual. These notes give what the chip needs to place, supply, clock, load and test it.
 
-The figures below are those of release 1.2: the database of run ``trial9`` (release 1.1, one ``make signoff`` from a fresh clone, flow of commit c125420, RTL of commit 20974dd, after the repair on the routed database), with the saturation flag added as an ECO (``make eco-flag``, results ``eco_flag``). ``signoff run signoff/congaree_trg_eco.toml --record`` on it gave SIGNOFF PASS with 31 checks (setup WNS +0.043 ns at ss, hold WNS +0.051 ns at ff, no DRC, LVS or antenna violation). Its views were built and read back by ``make views`` (14 views, each VIEW PASS), and ``make integration-figures`` took the figures from them and from that sign-off report (runs/integration_eco_flag.txt). The ECO left the outline, the pins, the supply straps and the clock tree's buffers of release 1.1 as they were (the new register is one more sink on an existing leaf), and its figures differ from release 1.1's (runs/integration_trial9.txt) by at most 3 ps, apart from the new bit 43 and scan chain 6. Each SRAM clock pin arrives within 0.5 ns of its capture flip-flops (at worst 0.417 ns at ss, LR table 3). One of the project's own checks still fails, the RC fit; it judges the flow's estimates against extraction, not the signed database, and stands in signoff/pending. Figures that involve the SRAM macros are estimates, because the macros have typical-only models.
+The figures below are those of run r17a, the main line's layout toward release 1.3, which is not signed off. Run r17a built the block from the RTL of release 1.2 with the flow of commit dac00df in an empty build folder. Its repair on the routed database stopped before it wrote a database, so its final database is the route stage's own (``make final``, results ``base``). ``signoff run signoff/congaree_trg.toml -D results=base`` on it gave SIGNOFF FAIL on two goals of the project, clock network power (11.14 mW against 11.0 mW) and total power (83.02 mW against 83.0 mW), and on the record of release 1.2's figures. Its 29 other checks passed (setup WNS +0.010 ns at ss, hold WNS +0.073 ns at ff, no DRC, LVS or antenna violation). Its views were built by ``make views`` and read back (14 views, each VIEW PASS), and ``make integration-figures`` took the figures from them and from that sign-off report (runs/integration_r17a.txt). Weight RAM 1's port 0 clock pin arrives 0.592 ns ahead of its capture flip-flops at ss, over the 0.5 ns limit, and the other SRAM clock pins are within it. Every item that is not met stands in signoff/pending. Release 1.2, the signed database (runs/integration_eco_flag.txt), has the same function and ports, and its pins differ only in the ``hit4`` stream (Pins). Its functional views were written with ``test_mode`` and ``scan_en`` free and are not handed over again. Figures that involve the SRAM macros are estimates, because the macros have typical-only models.
 
 Hand-off views
 --------------
@@ -38,7 +38,7 @@ Pins
 
 Signal pins lie on the die edge. Each west and east pin is 1.0 × 0.3 um on met3, and each south pin is 0.28 × 1.0 um on met2. Coordinates are pin centres.
 
-.. list-table:: Pin edges (release 1.2, final database)
+.. list-table:: Pin edges (run r17a, final database)
    :header-rows: 1
 
    * - Edge
@@ -49,8 +49,8 @@ Signal pins lie on the die edge. Each west and east pin is 1.0 × 0.3 um on met3
    * - west
      - met3
      - ``hit0_valid``, ``hit0_data[0]`` to ``[63]``, then ``hit1`` to ``hit4`` in the same way, from the north
-     - y = 1,268.54 to 550.46 um, 325 pins
-     - 2.04 um within a stream, 16.32 um between streams
+     - y = 1,268.54 to 549.78 um, 325 pins
+     - 2.04 um within a stream, 16.32 um between streams, 17.00 um between ``hit3`` and ``hit4``
    * - east
      - met3
      - ``track_valid``, ``track_word[0]`` to ``[63]``, from the north
@@ -67,7 +67,7 @@ Signal pins lie on the die edge. Each west and east pin is 1.0 × 0.3 um on met3
      -
      -
 
-.. list-table:: West streams and the clock and reset pins (release 1.2)
+.. list-table:: West streams and the clock and reset pins (run r17a)
    :header-rows: 1
 
    * - Pins
@@ -81,11 +81,11 @@ Signal pins lie on the die edge. Each west and east pin is 1.0 × 0.3 um on met3
    * - ``hit3_valid`` to ``hit3_data[63]``
      - y = 827.90 to 697.34
    * - ``hit4_valid`` to ``hit4_data[63]``
-     - y = 681.02 to 550.46
+     - y = 680.34 to 549.78
    * - ``reg_clk``, ``reg_rst_n``, ``clk``, ``rst_n``
      - x = 726.11, 729.79, 733.47, 737.61
 
-The parent should bring the front-end links to the west edge in super-layer order and take the track word from the east edge, to keep the port budgets.
+The ``hit4`` pins lie one met3 track (0.68 um) lower than in releases 1.1 and 1.2, and every other pin is where it was. The parent should bring the front-end links to the west edge in super-layer order and take the track word from the east edge, to keep the port budgets.
 
 Supplies
 --------
@@ -126,27 +126,27 @@ Static IR drop
 
 The specification's limit is a static IR drop of 3% of the supply on each rail, taken with 5 mW for each SRAM macro. The drop of the block is counted from its supply pins. In the chip the drop of the parent grid and the package up to those pins adds to it, so the 3% is shared between the levels, and the parent may use only what the block leaves.
 
-Sign-off's analysis feeds each rail over its 195 met5 pin shapes. These include shapes along the whole length of every met5 strap, so the straps are held at the supply from end to end, which the parent cannot do when it joins the block at the strap ends. The figure below is therefore the drop inside the block for a parent that holds every met5 strap at the supply. A figure with the block fed at the west and east strap ends only has not been computed, and the parent must allow for the drop along the straps between its joints.
+Sign-off's analysis feeds each rail at the west and east ends of its 65 met5 straps, 1 um inside the die edge, which are the joints the parent must make (signoff/congaree_trg_sources.toml, written by ``make power-sources`` from the grid). The met4 strap ends at the north and south edges are not fed, so a parent that joins them as well can only lower the drop. The worst drop lies over the middle of the block, at LR table 2.
 
-.. list-table:: Static IR drop on the workload at tt (release 1.2, estimates)
+.. list-table:: Static IR drop on the workload at tt, fed at the met5 strap ends (run r17a, estimates)
    :header-rows: 1
 
    * - Rail
-     - Sign-off, met5 straps held along their length
+     - Drop inside the block
      - Left to the parent of 3% (54 mV)
    * - VDD
-     - 0.047% (0.84 mV)
-     - 2.95% (53.2 mV)
+     - 0.249% (4.48 mV)
+     - 2.75% (49.5 mV)
    * - VSS
-     - 0.040% (0.71 mV)
-     - 2.96% (53.3 mV)
+     - 0.264% (4.75 mV)
+     - 2.74% (49.2 mV)
 
 Power
 -----
 
 The power comes from sign-off's analysis of the sustained workload of the testbench (run ``workload``, 542 us), with activity annotated on every pin. The activity was recorded without cell delays, so glitch power is left out. The macro figure is the power of the typical-only SRAM views (3.06 mW for each LR table and 4.42 mW for each weight macro) plus the 5 mW for each macro that the specification's IR target takes, so it is an estimate.
 
-.. list-table:: Power on the workload at tt_025C_1v80 (release 1.2, sign-off)
+.. list-table:: Power on the workload at tt_025C_1v80 (run r17a, sign-off)
    :header-rows: 1
 
    * - Part
@@ -154,15 +154,15 @@ The power comes from sign-off's analysis of the sustained workload of the testbe
    * - SRAM macros (estimate)
      - 59.12
    * - clock network
-     - 14.53
+     - 11.14
    * - flip-flops and latches
      - 9.35
    * - combinational logic
-     - 3.59
+     - 3.40
    * - total (estimate)
-     - 86.59, of which 0.08 leakage
+     - 83.02, of which 0.08 leakage
 
-The total is a current of 48.1 mA from the 1.8 V supply.
+The total is a current of 46.1 mA from the 1.8 V supply.
 
 Clocks, resets and modes
 ------------------------
@@ -218,7 +218,7 @@ Clock insertion delay
 
 The port budgets count from the mean clock arrival at the registers of the block, and not from its clock pins. The parent must therefore balance the sinks that exchange data with the block against the block's own insertion delay, which the Liberty views carry as the clock tree path of each clock pin. A parent tool that balances with the timing model does this by itself.
 
-.. list-table:: Clock insertion delay from the clock pin (release 1.2)
+.. list-table:: Clock insertion delay from the clock pin (run r17a)
    :header-rows: 1
 
    * - Clock
@@ -227,37 +227,37 @@ The port budgets count from the mean clock arrival at the registers of the block
      - Earliest to latest rising arrival, Liberty view (ns)
    * - ``clk``
      - ss_100C_1v60
-     - 4.494
-     - 3.847 to 4.921
+     - 3.085
+     - 2.448 to 3.458
    * - ``clk``
      - tt_025C_1v80
-     - 2.460
-     - 2.097 to 2.708
+     - 1.703
+     - 1.368 to 1.954
    * - ``clk``
      - ff_n40C_1v95
-     - 1.608
-     - 1.376 to 1.777
+     - 1.114
+     - 0.907 to 1.271
    * - ``reg_clk``
      - ss_100C_1v60
-     - 0.994
-     - 0.974 to 1.011
+     - 0.991
+     - 0.699 to 0.737
    * - ``reg_clk``
      - tt_025C_1v80
-     - 0.561
-     - 0.548 to 0.573
+     - 0.562
+     - 0.402 to 0.427
    * - ``reg_clk``
      - ff_n40C_1v95
-     - 0.383
-     - 0.373 to 0.390
+     - 0.382
+     - 0.277 to 0.295
 
-The port registers of ``clk`` arrive within 0.429 ns of their mean at ss, inside the specification's 0.5 ns port skew.
+The port registers of ``clk`` arrive within 0.388 ns of their mean at ss, inside the specification's 0.5 ns port skew. The Liberty views leave out the ``buf_4`` that drives each clock pin, which sign-off's arrivals include, so their clock tree paths are shorter by that driver's delay (the 0.27 ns between the two on ``reg_clk`` at ss).
 
 Port timing
 -----------
 
 The first table gives the port arcs of the Liberty views, from the clock pin of the block. They include the insertion delay, so an input must arrive at the setup figure before the edge at the clock pin and stay until the hold figure after it. The second table gives the slack of each interface against the specification's budgets, in an OpenSTA session with sign-off's functional constraints and extracted parasitics on the final database. Paths that touch a macro are estimates.
 
-.. list-table:: Port arcs of the Liberty views, worst over each group (release 1.2, ns)
+.. list-table:: Port arcs of the Liberty views, worst over each group (run r17a, ns)
    :header-rows: 1
 
    * - Ports
@@ -267,36 +267,36 @@ The first table gives the port arcs of the Liberty views, from the clock pin of 
      - ff_n40C_1v95
    * - ``hit*_valid``, ``hit*_data``
      - setup to ``clk``
-     - 0.708
-     - 0.154
-     - 0.018
+     - 1.167
+     - 0.416
+     - 0.187
    * - ``hit*_valid``, ``hit*_data``
      - hold to ``clk``
-     - 3.516
-     - 1.955
-     - 1.285
+     - 2.775
+     - 1.529
+     - 0.987
    * - ``track_valid``, ``track_word``
      - ``clk`` to output at 10 fF
-     - 5.378 to 6.542
-     - 2.910 to 3.514
-     - 1.903 to 2.258
+     - 3.902 to 5.215
+     - 2.126 to 2.804
+     - 1.391 to 1.787
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - setup to ``reg_clk``
-     - 0.833
-     - 0.348
-     - 0.187
+     - 1.308
+     - 0.579
+     - 0.331
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - hold to ``reg_clk``
-     - 0.197
-     - 0.170
-     - 0.137
+     - -0.087
+     - -0.016
+     - 0.023
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk`` to output at 10 fF
-     - 2.151 to 2.553
-     - 1.156 to 1.372
-     - 0.760 to 0.903
+     - 1.824 to 2.403
+     - 0.978 to 1.285
+     - 0.646 to 0.842
 
-.. list-table:: Slack against the specification's port budgets (release 1.2, ns)
+.. list-table:: Slack against the specification's port budgets (run r17a, ns)
    :header-rows: 1
 
    * - Ports
@@ -305,26 +305,26 @@ The first table gives the port arcs of the Liberty views, from the clock pin of 
      - Hold slack ss / tt / ff
    * - ``hit*`` in
      - 5.0 max, 0.0 min
-     - 1.033 / 4.050 / 5.271
-     - 0.679 / 0.334 / 0.183
+     - 2.491 / 4.851 / 5.771
+     - 0.310 / 0.144 / 0.050
    * - ``track_valid``, ``track_word`` out
      - 6.3 max, 0.0 min
-     - 3.782 / 4.777 / 5.174
-     - 0.563 / 0.241 / 0.153
+     - 3.523 / 4.661 / 5.118
+     - 0.914 / 0.461 / 0.304
    * - ``track_word[43]`` out (saturation flag)
      - 6.3 max, 0.0 min
-     - 5.035 / 5.493 / 5.622
-     - 0.702 / 0.310 / 0.193
+     - 3.760 / 4.779 / 5.178
+     - 1.740 / 0.860 / 0.549
    * - register port in
      - 20.0 max, 0.0 min
-     - 27.612 / 28.614 / 28.991
-     - 0.633 / 0.274 / 0.146
+     - 27.365 / 28.503 / 28.923
+     - 0.689 / 0.340 / 0.184
    * - register port out
      - 20.0 max, 0.0 min
-     - 27.974 / 28.762 / 29.064
-     - 1.059 / 0.520 / 0.315
+     - 27.841 / 28.698 / 29.030
+     - 1.008 / 0.491 / 0.297
 
-The worst input path at ss runs from ``hit3_valid`` to the frame tick register in the slice control. Every port group meets its budget at every corner. The constraints assume that every input is driven by a ``sky130_fd_sc_hd__buf_4`` or stronger and that every output drives at most 10 fF.
+The worst input path at ss runs from ``hit3_valid`` to the frame tick register in the slice control. The slack is taken with sign-off's functional constraints, which hold ``test_mode`` and ``scan_en`` at 0. Every port group meets its budget at every corner. The constraints assume that every input is driven by a ``sky130_fd_sc_hd__buf_4`` or stronger and that every output drives at most 10 fF.
 
 Loading the tables and weights
 ------------------------------
@@ -346,21 +346,18 @@ Scan
 
 ``scan_en`` at 1 selects the scan input of every scan flip-flop, opens every clock gate and holds every SRAM chip select high, so shifting cannot write a table. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. No chain mixes the two clocks, so they can shift in any phase to each other.
 
-.. list-table:: Scan chains (release 1.2, final database)
+.. list-table:: Scan chains (run r17a, final database)
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flip-flops
-   * - 0, 1, 2
+   * - 0 to 5
      - ``clk``
      - 833 each
-   * - 3
+   * - 6
      - ``clk``
      - 832
-   * - 4, 5, 6
-     - ``clk``
-     - 833 each
    * - 7
      - ``reg_clk``
      - 88
@@ -380,5 +377,5 @@ Estimates
 The SRAM macros of the PDK have a typical view only (tt, 1.8 V, 25 C), which stands in at every corner with its delays derated by 10%. The following figures rest on it and are estimates:
 
 - every timing arc through a macro, in the Liberty views and in the block's own timing, including the half-cycle read paths of the lookups and the weight fetches
-- the setup WNS of the block (+0.043 ns at ss on release 1.2)
+- the setup WNS of the block (+0.010 ns at ss on run r17a, +0.043 ns on release 1.2)
 - the power of the macros, and with it the static IR drop of the block

@@ -546,3 +546,13 @@ One row per run of the flow that decided something. Setup figures are at ss_100C
      - 0
      - 4.2106e6 um2 die, 70,104 cells; clock power 11.00 mW, total 82.89 mW, insertion 3.036 ns
      - runs/clock_tree_designed.rst, runs/signoff_r15b.txt
+   * - r17a, tree t on the frozen outline (flow of commit dac00df), full rebuild on a new machine
+     - 02748e1
+     - 7 threads, synthesis to detailed route in 1 h 55 min; the repair on the routed database routed the whole block again after DRT-1231 and stopped at filler placement (DPL-0033); the route stage's final database (make final) was signed off instead
+     - +0.010
+     - 0.00
+     - +0.073
+     - 0
+     - 0
+     - 4.2101e6 um2 die; clock power 11.14 mW, total 83.02 mW, insertion 3.085 ns
+     - runs/r17a.rst

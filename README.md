@@ -14,6 +14,8 @@ The ECO (`make eco-flag`, runs/eco_flag.rst) copies the fan-in cone of the new r
 
 `signoff run signoff/congaree_trg_eco.toml --release` on the ECO database at that commit gave SIGNOFF PASS with 32 checks, record and goals included (runs/signoff_release_1_2.txt), with `frozen` against the release 1.1 database and `equiv` against the synthesis of the patched RTL among its checks. In a fresh clone with an empty build folder, `make eco` rebuilt release 1.1's database bit for bit (SHA-1 24adc868), and `make signoff` then gave SIGNOFF PASS for both configurations there: 29 checks on the rebuilt release 1.1 database, whose figures repeat the recorded ones, and 31 on the ECO database (runs/signoff_clean_d75e70d.txt). In that clone `make eco-flag` ran at two of the ECO's commits before `make signoff`; one uninterrupted `make signoff` from an empty folder at the final commit has not been run.
 
+Release 1.2's functional views were written with `test_mode` and `scan_en` free, as the flow times them, and not held at 0 as sign-off times `func`. Its three Liberty models therefore carry a setup and a hold arc on both ports, and its functional SDC files hold neither, so they time the reset synchronizer's test leg from `rst_n` to every core flip-flop. The main line writes these views in the functional mode (`make views`, checked by `make views-mode`). Release 1.2's database has not been rebuilt here, so its views have not been written again.
+
 ## Main line
 
 The main line carries release 1.2's function in rtl/, tb/ and model/: the saturation flag is part of the output stage's RTL, and the testbench equals release 1.2's. The ECO's patches, its make targets and its sign-off configuration are retired, and `make signoff` builds the whole block from rtl/ with the flow of flow/. Work toward release 1.3 (a clock tree designed from the placement of its sinks, the SRAM rows on the global-route grid and the fitted RC table from the floorplan on) is under way and is not signed off. Runs r15a and r15b rebuilt the block from rtl/ with two trees (runs/clock_tree_designed.rst). Run r15b, whose tree the flow now builds, met timing (setup +0.195 ns at ss, hold +0.083 ns at ff), took 11.00 mW in the clock network and 82.89 mW in all, against 14.53 and 86.59 mW for release 1.2, and reached the flip-flops 3.036 ns after the pin at ss, against 4.49 ns. Sign-off failed there on the die area, which the floorplan had derived afresh from the larger netlist, and on one antenna violation. The flow now keeps release 1.1's frozen outline, routes such nets again in the repair and takes new stage margins; that flow (run r16a) has not yet been run to sign-off. The clock skew of 0.803 ns misses its 0.5 ns target and stands in signoff/pending. Until release 1.3 is recorded, the figures below are those of release 1.2.
