@@ -153,7 +153,7 @@ Each of placement, clock tree and global route estimates setup slack before the 
 
 ``make stage-margins`` (flow/stage_margins.py) times each stage's database at ss in an OpenSTA session of its own, with the functional constraints, the platform's RC values and the parasitics that the flow estimates at that stage: placement wires with ideal clocks after placement, placement wires with propagated clocks after the tree, and global-route wires after global route. The global-route database is the one repaired after antenna repair (``5_1_grt_repaired.odb``, written by flow/pre_detail_route.tcl). It compares the result less the stage's margin with the setup WNS of the sign-off report at ss_100C_1v60 and fails when a stage is optimistic or more than 0.25 ns pessimistic. It also fails when the sign-off report judged a database of another run.
 
-With the designed clock tree the margins were derived again from runs r15a and r15b (sign-off +0.157 and +0.195 ns, margins 0.30, 0.60 and 0.30 ns). Placement read +0.205 ns in both and the tree +0.560 and +0.495 ns, so placement needs a margin between 0.048 and 0.260 ns and the tree one between 0.403 and 0.550 ns. Placement now takes 0.15 ns and the tree 0.45 ns. Global routing stood 0.230 and 0.190 ns below sign-off and keeps 0.30 ns. The new margins have not yet been checked by a run to sign-off. Placement's margin stands in a section of flow/config.mk that no stage's stamp includes, because no stage reads it.
+With the designed clock tree the margins were derived again from runs r15a and r15b (sign-off +0.157 and +0.195 ns, margins 0.30, 0.60 and 0.30 ns). Placement read +0.205 ns in both and the tree +0.560 and +0.495 ns, so placement needs a margin between 0.048 and 0.260 ns and the tree one between 0.403 and 0.550 ns. Placement now takes 0.15 ns and the tree 0.45 ns. Global routing stood 0.230 and 0.190 ns below sign-off and keeps 0.30 ns. Run r17a, the first run made with these margins, failed the check: against a sign-off WNS of +0.010 ns on a database that no repair had touched, placement stood 0.066 ns above sign-off, the tree 0.248 ns and global routing 0.123 ns below it. The margins are therefore not derived, and the miss stands in signoff/pending. Placement's margin stands in a section of flow/config.mk that no stage's stamp includes, because no stage reads it.
 
 Before the designed tree, the margins were derived from run trial3 (sign-off +0.057 ns, margins 0.20, 0.45 and 0 ns): placement read +0.278 ns and the tree +0.576 ns, so placement needs a margin between 0.221 and 0.471 ns and the tree one of at least 0.52 ns. A tree margin is also the target of the tree's repair, so it moves the estimate it is judged by; 0.60 ns was taken. Run trial4 checked them:
 
@@ -295,9 +295,9 @@ Run trial5 added ten stages on seven ports and run trial6 nine on six. LR table 
 Repair on the routed database
 -----------------------------
 
-``make signoff`` ends the flow with ``make eco`` (flow/eco.tcl) and signs off its database, results ``eco``. The stage extracts the routed database with the kit's maximum and minimum rules in a session of its own, reads the SPEF per corner and repairs only what extraction shows: design misses without margin, setup within 30 ps and hold within 20 ps. New and resized cells are legalized with every other cell locked, the nets on their pins lose their wires, and only those are routed again, together with every net that still breaks an antenna rule (FLW-0941), which then goes through the antenna rounds; with none, the stage does not route (FLW-0936). Every net with a load must have a driver (FLW-0946, flow/check_driven.tcl). The stage then places fill, writes the reports and the GDS. A stamp of its scripts and of the routed database lets a rerun skip it.
+``make signoff`` ends the flow with ``make eco`` (flow/eco.tcl) and signs off its database, results ``eco``. The stage extracts the routed database with the kit's maximum and minimum rules in a session of its own, reads the SPEF per corner and repairs only what extraction shows: design misses without margin, setup within 30 ps and hold within 20 ps. New and resized cells are legalized with every other cell locked, the nets on their pins lose their wires, and only those are routed again, together with every net that still breaks an antenna rule (FLW-0941), which then goes through the antenna rounds; with none, the stage does not route (FLW-0936). Each antenna round's diodes are legalized with every other cell locked before they are routed, because ``repair_antennas`` places them without the ``conb_1`` padding. Without that step run r17a's stage failed the final placement check on one padding (DPL-0033) after two rounds had added 77 diodes; with it the stage has not yet been run. Every net with a load must have a driver (FLW-0946, flow/check_driven.tcl). The stage then places fill, writes the reports and the GDS. A stamp of its scripts and of the routed database lets a rerun skip it.
 
-A new detailed route computes every pin's access again, and on some databases it finds none for a pin that the flow's router had routed (DRT-1231), whether or not any edit is near it. On the release 1.1 database the pin is ``u_frame_input0/beat0[22]``'s RESET_B, where two paths of its reset net meet on the pin's met1 exactly at the edge between two of the router's first-pass workers, and the worker that holds the second path holds none of the pin's access points (runs/eco_flag.rst). The stage then takes up the wires of the pin's net and routes again, which on a reset net had not converged in any attempt (runs/closure.rst, The repair on the routed database in make signoff). On run r15b's routed database, the repair's routing of one net over the antenna rule met DRT-1231 on ``u_segment_finder/g_layer[1].g_segment[12].u_fsm/frames_left[3]``'s RESET_B, which no edit touched, and the route that followed began with 37,642 violations, as many as the route stage's first iteration, so it was routing the whole block again. That trial was stopped after two iterations. The routing of release 1.2's ECO, which holds every untouched net as special wiring, avoids both and is not yet part of this stage.
+A new detailed route computes every pin's access again, and on some databases it finds none for a pin that the flow's router had routed (DRT-1231), whether or not any edit is near it. On the release 1.1 database the pin is ``u_frame_input0/beat0[22]``'s RESET_B, where two paths of its reset net meet on the pin's met1 exactly at the edge between two of the router's first-pass workers, and the worker that holds the second path holds none of the pin's access points (runs/eco_flag.rst). The stage then takes up the wires of the pin's net and routes again, which on a reset net had not converged in any attempt (runs/closure.rst, The repair on the routed database in make signoff). On run r15b's routed database, the repair's routing of one net over the antenna rule met DRT-1231 on ``u_segment_finder/g_layer[1].g_segment[12].u_fsm/frames_left[3]``'s RESET_B, which no edit touched, and the route that followed began with 37,642 violations, as many as the route stage's first iteration, so it was routing the whole block again. That trial was stopped after two iterations. In run r17a the stage's route met DRT-1231 on ``u_segment_finder/g_layer[4].history1[4]``'s RESET_B, again a pin that no edit touched, and the route that followed began with 37,084 violations and routed the whole block again, to 0 violations after 14 iterations. The routing of release 1.2's ECO, which holds every untouched net as special wiring, avoids both and is not yet part of this stage.
 
 Functional ECO
 --------------
