@@ -218,37 +218,46 @@ Clock insertion delay
 
 The port budgets count from the mean clock arrival at the registers of the block, and not from its clock pins. The parent must therefore balance the sinks that exchange data with the block against the block's own insertion delay, which the Liberty views carry as the clock tree path of each clock pin. A parent tool that balances with the timing model does this by itself.
 
-.. list-table:: Clock insertion delay from the clock pin (run r17a)
+.. list-table:: Clock insertion delay from the clock pin (run r17a, with release 1.2's for comparison)
    :header-rows: 1
 
    * - Clock
      - Corner
      - Mean arrival at the registers, sign-off (ns)
      - Earliest to latest rising arrival, Liberty view (ns)
+     - Release 1.2, mean and Liberty view (ns)
    * - ``clk``
      - ss_100C_1v60
      - 3.085
      - 2.448 to 3.458
+     - 4.494, 3.847 to 4.921
    * - ``clk``
      - tt_025C_1v80
      - 1.703
      - 1.368 to 1.954
+     - 2.460, 2.097 to 2.708
    * - ``clk``
      - ff_n40C_1v95
      - 1.114
      - 0.907 to 1.271
+     - 1.608, 1.376 to 1.777
    * - ``reg_clk``
      - ss_100C_1v60
      - 0.991
      - 0.699 to 0.737
+     - 0.994, 0.974 to 1.011
    * - ``reg_clk``
      - tt_025C_1v80
      - 0.562
      - 0.402 to 0.427
+     - 0.561, 0.548 to 0.573
    * - ``reg_clk``
      - ff_n40C_1v95
      - 0.382
      - 0.277 to 0.295
+     - 0.383, 0.373 to 0.390
+
+The ``clk`` tree of run r17a reaches the registers about 1.4 ns sooner at ss than release 1.2's, so a parent balanced to release 1.2's views must be balanced again to these, or it can miss hold. Release 1.2's views carried the clock pin's driver in their clock tree paths.
 
 The port registers of ``clk`` arrive within 0.388 ns of their mean at ss, inside the specification's 0.5 ns port skew. The Liberty views leave out the ``buf_4`` that drives each clock pin, which sign-off's arrivals include, so their clock tree paths are shorter by that driver's delay (the 0.27 ns between the two on ``reg_clk`` at ss).
 

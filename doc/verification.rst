@@ -108,12 +108,17 @@ Own checks
    * - hand-off views read back by the tools that use them
      - ``make views``
      - a copy with the ss parasitics cut in half and the ff timing model left out (``make views-fails``)
+   * - functional views hold ``test_mode`` and ``scan_en`` at 0
+     - ``make views-mode``
+     - the tt model and SDC written without the functional mode's case analysis (``make views-mode-fails``)
    * - integration figures from the views and the sign-off report
      - ``make integration-figures``
      - a copy of the views whose LEF moves one pin off the die edge (``make integration-figures-fails``)
    * - every net with a load has a driver, in the repair on the routed database
      - flow/check_driven.tcl in ``make eco``
      - the routed database with the output of one buffer disconnected (``make check-driven-fails``)
+
+On run r17a (a full rebuild on the flow of commit dac00df) the own checks ran on the route stage's final database, since the repair on the routed database stopped. The views were read back (14 VIEW PASS), the functional views held both test ports at 0, and the integration figures, floorplan check, scan flush through all eight chains and the four-state checks passed. The SRAM clock lead failed (weight RAM 1 port 0, 0.592 ns at ss), as did the RC fit (189 of 200) and the stage margins (placement 0.066 ns optimistic). Each ``-fails`` target that ran failed on its bad input (runs/signoff_r17a.txt).
 
 On run ``trial9`` (one ``make signoff`` from a fresh clone of commit 6677bfc) the own checks ran on its final database: 14 views read back, integration figures, SRAM clock lead (0.417 ns at ss, 0.090 ns at ff), floorplan check, scan flush through all eight chains (1,521 shift cycles), the four-state check on the RTL and the netlist and the stage margins passed, each ``-fails`` target failed on its bad input, and the RC fit failed (169 of 200 within 5%). These ran on the database before the repair on the routed database, which on that run changed no cell and no wire.
 
