@@ -304,7 +304,7 @@ ci:
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-jobs
 
 .PHONY: ci-jobs ci-netlist ci-scan
-ci-jobs: ci-function four-state-fails ci-early ci-floorplan ci-netlist ci-scan
+ci-jobs: ci-function four-state-fails ci-early ci-floorplan ci-netlist ci-scan ci-eco-padding
 
 ci-netlist: ci-place
 	$(MAKE) --no-print-directory four-state four-state-netlist-fails
@@ -322,6 +322,18 @@ ci-place: flow-stamps
 
 ci-early: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/ci-early
+
+# the repair's legalization of antenna diodes on the placed database: a diode against a conb_1
+# fails the padded placement check, and the legalization clears it (tests/cases/eco_diode_padding.tcl)
+.PHONY: eco-diode-padding ci-eco-padding
+eco-diode-padding:
+	PLATFORM_DIR=$(FLOW_BUILD)/platform/sky130hd PLACED_ODB=$(PLACED_ODB) \
+	  openroad -exit -no_splash -threads 1 tests/cases/eco_diode_padding.tcl | tee $(FLOW_BUILD)/eco_diode_padding.log
+	grep -q "^EXPECTED: DPL-0033" $(FLOW_BUILD)/eco_diode_padding.log
+	grep -q "^ECO DIODE PADDING PASS" $(FLOW_BUILD)/eco_diode_padding.log
+
+ci-eco-padding: ci-place
+	$(MAKE) --no-print-directory eco-diode-padding PLACED_ODB=$(FLOW_RESULTS)/3_place.odb
 
 ci-floorplan: ci-place
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-fails PLACED_ODB=$(FLOW_RESULTS)/3_place.odb

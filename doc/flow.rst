@@ -295,7 +295,7 @@ Run trial5 added ten stages on seven ports and run trial6 nine on six. LR table 
 Repair on the routed database
 -----------------------------
 
-``make signoff`` ends the flow with ``make eco`` (flow/eco.tcl) and signs off its database, results ``eco``. The stage extracts the routed database with the kit's maximum and minimum rules in a session of its own, reads the SPEF per corner and repairs only what extraction shows: design misses without margin, setup within 30 ps and hold within 20 ps. New and resized cells are legalized with every other cell locked, the nets on their pins lose their wires, and only those are routed again, together with every net that still breaks an antenna rule (FLW-0941), which then goes through the antenna rounds; with none, the stage does not route (FLW-0936). Each antenna round's diodes are legalized with every other cell locked before they are routed, because ``repair_antennas`` places them without the ``conb_1`` padding. Without that step run r17a's stage failed the final placement check on one padding (DPL-0033) after two rounds had added 77 diodes; with it the stage has not yet been run. Every net with a load must have a driver (FLW-0946, flow/check_driven.tcl). The stage then places fill, writes the reports and the GDS. A stamp of its scripts and of the routed database lets a rerun skip it.
+``make signoff`` ends the flow with ``make eco`` (flow/eco.tcl) and signs off its database, results ``eco``. The stage extracts the routed database with the kit's maximum and minimum rules in a session of its own, reads the SPEF per corner and repairs only what extraction shows: design misses without margin, setup within 30 ps and hold within 20 ps. New and resized cells are legalized with every other cell locked, the nets on their pins lose their wires, and only those are routed again, together with every net that still breaks an antenna rule (FLW-0941), which then goes through the antenna rounds; with none, the stage does not route (FLW-0936). Each antenna round's diodes are legalized with every other cell locked before they are routed, because ``repair_antennas`` places them without the ``conb_1`` padding. Without that step run r17a's stage failed the final placement check on one padding (DPL-0033) after two rounds had added 77 diodes. ``make eco-diode-padding`` places a diode against a ``conb_1`` of the placed database, which gives the same DPL-0033, and the legalization moves it one site and clears it. The stage with this step has not yet been run. Every net with a load must have a driver (FLW-0946, flow/check_driven.tcl). The stage then places fill, writes the reports and the GDS. A stamp of its scripts and of the routed database lets a rerun skip it.
 
 A new detailed route computes every pin's access again, and on some databases it finds none for a pin that the flow's router had routed (DRT-1231), whether or not any edit is near it. On the release 1.1 database the pin is ``u_frame_input0/beat0[22]``'s RESET_B, where two paths of its reset net meet on the pin's met1 exactly at the edge between two of the router's first-pass workers, and the worker that holds the second path holds none of the pin's access points (runs/eco_flag.rst). The stage then takes up the wires of the pin's net and routes again, which on a reset net had not converged in any attempt (runs/closure.rst, The repair on the routed database in make signoff). On run r15b's routed database, the repair's routing of one net over the antenna rule met DRT-1231 on ``u_segment_finder/g_layer[1].g_segment[12].u_fsm/frames_left[3]``'s RESET_B, which no edit touched, and the route that followed began with 37,642 violations, as many as the route stage's first iteration, so it was routing the whole block again. That trial was stopped after two iterations. In run r17a the stage's route met DRT-1231 on ``u_segment_finder/g_layer[4].history1[4]``'s RESET_B, again a pin that no edit touched, and the route that followed began with 37,084 violations and routed the whole block again, to 0 violations after 14 iterations. The routing of release 1.2's ECO, which holds every untouched net as special wiring, avoids both and is not yet part of this stage.
 

@@ -108,6 +108,9 @@ Own checks
    * - hand-off views read back by the tools that use them
      - ``make views``
      - a copy with the ss parasitics cut in half and the ff timing model left out (``make views-fails``)
+   * - the repair's legalization of antenna diodes keeps the ``conb_1`` padding
+     - ``make eco-diode-padding`` (CI)
+     - a diode placed against a ``conb_1``, which must fail the padded placement check before the legalization
    * - functional views hold ``test_mode`` and ``scan_en`` at 0
      - ``make views-mode``
      - the tt model and SDC written without the functional mode's case analysis (``make views-mode-fails``)

@@ -45,7 +45,7 @@ The route that followed began with 37,084 violations, as the route stage's first
     [WARNING DPL-0011] Padding check failed (1).
     [ERROR DPL-0033] detailed placement checks failed.
 
-The padding is the one site kept free on either side of each ``conb_1`` (the kit's npc.2 rule). The repair's own legalization keeps it, and runs r15a and r15b, whose repairs added no diode, passed the same check, so the likely cause is a diode that ``repair_antennas`` placed beside a tie cell. Commit 0dd2008 legalizes each round's diodes with every other cell locked before they are routed. It has not been run.
+The padding is the one site kept free on either side of each ``conb_1`` (the kit's npc.2 rule). The repair's own legalization keeps it, and runs r15a and r15b, whose repairs added no diode, passed the same check, so the likely cause is a diode that ``repair_antennas`` placed beside a tie cell. Commit 0dd2008 legalizes each round's diodes with every other cell locked before they are routed. ``make eco-diode-padding`` puts a diode against a ``conb_1`` on this run's placed database, which gives the same ``Padding check failed (1)`` and DPL-0033, and the legalization then moves the diode one site and the check passes. The repair stage with that step has not been run.
 
 The repair's fallback after DRT-1231, which takes the wires off the nets of such pins and routes again, does not keep the rest of the block's wiring. That is the fault of the signoff/pending row eco_readiness, now seen in three sessions on three different reset pins.
 

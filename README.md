@@ -93,6 +93,7 @@ This runs the function checks (`signoff run signoff/congaree_trg.toml --only loc
 | `make eco` | repair on the extracted routed database of the flow (results `eco`), with fill, reports and GDS |
 | `make final` | fill, reports and GDS of the route stage's own database (results `base`), which `signoff run signoff/congaree_trg.toml -D results=base` judges; this is how run r17a, whose repair stopped, was signed off, with the own checks run as `make signoff` runs them and `SIGNOFF_RESULTS=build/flow/results/sky130hd/congaree_trg/base` |
 | `make views` | SPEF and a timing model per corner, each in a session of its own, the model without the input drivers, LEF abstract, netlists with and without supply pins, SDC per mode with the port budgets resolved, and GDS, in build/views, each mode's views with its constraints as sign-off reads them, each view read back by the tool that uses it |
+| `make eco-diode-padding` | a diode placed against a `conb_1` on the placed database fails the padded placement check, and the repair's legalization of antenna diodes clears it (tests/cases/eco_diode_padding.tcl, in CI) |
 | `make views-mode` | the functional models and SDC hold `test_mode` and `scan_en` at 0 (flow/views_mode.py) |
 | `make integration-figures` | the figures of the integration notes from the views, the final database and the sign-off report |
 | `make check-sram-clock` | SRAM clock pins against the flip-flops capturing their read data, at ss and ff |
