@@ -14,7 +14,7 @@ The ECO (`make eco-flag`, runs/eco_flag.rst) copies the fan-in cone of the new r
 
 `signoff run signoff/congaree_trg_eco.toml --release` on the ECO database at that commit gave SIGNOFF PASS with 32 checks, record and goals included (runs/signoff_release_1_2.txt), with `frozen` against the release 1.1 database and `equiv` against the synthesis of the patched RTL among its checks. In a fresh clone with an empty build folder, `make eco` rebuilt release 1.1's database bit for bit (SHA-1 24adc868), and `make signoff` then gave SIGNOFF PASS for both configurations there: 29 checks on the rebuilt release 1.1 database, whose figures repeat the recorded ones, and 31 on the ECO database (runs/signoff_clean_d75e70d.txt). In that clone `make eco-flag` ran at two of the ECO's commits before `make signoff`; one uninterrupted `make signoff` from an empty folder at the final commit has not been run.
 
-Release 1.2's functional views were written with `test_mode` and `scan_en` free, as the flow times them, and not held at 0 as sign-off times `func`. Its three Liberty models therefore carry a setup and a hold arc on both ports, and its functional SDC files hold neither, so they time the reset synchronizer's test leg from `rst_n` to every core flip-flop. The main line writes these views in the functional mode (`make views`, checked by `make views-mode`). Release 1.2's database has not been rebuilt here, so its views have not been written again.
+Release 1.2's functional views were written with `test_mode` and `scan_en` free, as the flow times them, and not held at 0 as sign-off times `func`. Written that way, a timing model has a setup and a hold arc on both ports (seen when run r17a's database was written so), and the functional SDC holds neither, so a timing run with it includes the reset synchronizer's test leg from `rst_n` to the core flip-flops. The main line writes these views in the functional mode (`make views`, checked by `make views-mode`). Release 1.2's database has not been rebuilt here, so its views have not been written again.
 
 ## Main line
 
